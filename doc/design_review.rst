@@ -1,0 +1,164 @@
+Design review
+=============
+
+The first version of the plan was reviewed by reading it against the
+requirements, without simulation or tool runs. The reading went in three
+passes:
+
+- ordinary operation,
+- limits, errors and mode changes,
+- the budgets (area, pins, timing across boundaries and corners, clocks and
+  power).
+
+Each finding was worked through the plan as a concrete case, and a finding
+reported by two passes is one row below. The plan was then fixed. A second
+reading of the fixed plan gave R13. Later changes to the architecture are
+reviewed in the same way and added here.
+
+The Status column says whether each covering test or run has been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 17 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+     - Status
+   * - R1
+     - Three macros filled a 1,440 um row with under 1 um between them, and
+       the west macro sat on the die edge. Their met3 side pins (csb0, web0,
+       addr0[7:1], addr1[3:1], csb1) could not be reached, so no bank could
+       be selected.
+     - high
+     - Channels of about 35 um west of and between the macros, with R0/MY or
+       MX/R180 alternation so that facing side-pin groups share a channel.
+       Port 1 is driven from both long edges.
+     - the routed run (no unconnected macro pin), the floorplan check script
+       (macro orientation)
+     - not run yet
+   * - R2
+     - After reset the block is disabled, so no frame and no reserved slot
+       comes, and the first coefficient write never completes. ENABLE can
+       then never be written, and a held chn_ready blocks the register port
+       in the same way.
+     - high
+     - Coefficient port 0 serves the register port in every cycle that is
+       not a compute cycle of a running frame. The interface specification
+       states the bound on the wait.
+     - the bench run coefficients (block idle and disabled, then chn_ready
+       held low)
+     - not run yet
+   * - R3
+     - The FFT holds part of a frame when rst_core_n is asserted. After the
+       release the block takes the old pairs as a new frame, and every later
+       frame is offset.
+     - high
+     - The top resets the FFT engine with rst_core_n. The block checks
+       fft_rx_last against pair 31, drops a misaligned frame, realigns on the
+       next fft_rx_last and sets RX_DROP.
+     - the bench run fft_return (core reset with a frame half returned, last
+       early and missing)
+     - not run yet
+   * - R4
+     - A register reset just before the access slot cleared the held address
+       and data while the core still saw the request, so zero was written to
+       set 0 word 0. A core reset just after the core acknowledged let
+       reg_ack rise with cleared read data.
+     - high
+     - Held address and data have no reset. A request is served only while
+       its synchronized level is high, a new one waits for the acknowledge to
+       fall, and macro selects are reset through the synchronized reset.
+     - the bench run resets (each reset swept over an open coefficient write
+       and read)
+     - not run yet
+   * - R5
+     - fft_tx was driven straight from the permutation read mux. The counter,
+       the select fan-out, the 64:1 mux and the port buffer needed 6.0 to
+       7.1 ns at ss against 5.83 ns left under the 3.3 ns output delay.
+     - high
+     - fft_tx leaves flops at the notch edge behind a two-entry skid, so
+       fft_tx_ready steers only the skid. Every port has a flop at its pin.
+     - the placement run and the routed run (setup slack on fft_tx at ss,
+       frozen and ECO)
+     - not run yet
+   * - R6
+     - The plan listed the SRAM address slew limit of 0.04 ns as an
+       exception, but a strong inverter at the pin gives 0.027 to 0.038 ns
+       at ss, so the limit can be met.
+     - high
+     - Each address pin has its own strong inverter within about 20 um. A pin
+       is listed only where a run shows that no cell meets the limit.
+       wmask0 is tied high.
+     - the electrical check (no slew item on an SRAM address pin, frozen and
+       ECO)
+     - not run yet
+   * - R7
+     - At full rate the last branches of frame f reach the permutation buffer
+       inside frame f + 1. Taking the half or the swap from the sequencer's
+       current frame puts 16 branches in the wrong half.
+     - medium
+     - Frame parity travels down the lane pipeline beside the tap-0 clear
+       flag, and the swap follows the half being sent.
+     - the bench run back_to_back (a different impulse in each frame)
+     - not run yet
+   * - R8
+     - At L = 8 the rules written for L = 16 read the wrong samples and taps
+       for 56 of 64 branches and left 32 entries of each half unwritten.
+     - medium
+     - Every rule is written in terms of L.
+     - the L = 8 project test
+     - not run yet
+   * - R9
+     - The plan counted 5 cycles from read address to accumulator update,
+       but the path takes 7. Two spare stages would have reached 9 against
+       the limit of 8.
+     - medium
+     - The plan states 7 cycles and allows one spare stage.
+     - the RTL assertion on read-to-update latency
+     - not run yet
+   * - R10
+     - With ENABLE and COEF_SET on separate synchronizers, one write of both
+       could start a frame with the new enable and the old set. A disable
+       could let one more frame run.
+     - medium
+     - The control word crosses as one unit and the core loads it in one
+       cycle. Since R13 it travels by the continuous request/acknowledge
+       round.
+     - the bench run coefficients (ENABLE and COEF_SET written together
+       while a frame start is pending)
+     - not run yet
+   * - R11
+     - The middle band held four lanes, the staging flops, the register block
+       and six ports' registers, about 80% of its area, while the outer bands
+       stayed under 30%.
+     - medium
+     - The input commutator and the register block move to the south band,
+       which holds two lanes, and the sample and register pins open into it.
+     - the placement run (cell density per band), the routed run
+       (global-route overflow)
+     - not run yet
+   * - R12
+     - A rectangle with the notch closed gives 45% utilization against 55%,
+       and its hand-off view covers the FFT engine's site.
+     - medium
+     - The die is the L-shaped polygon from the first trial floorplan on. A
+       tool that cannot read it is recorded as a tool fault with what was
+       seen.
+     - the early sign-off run on the trial floorplan, the floorplan check
+       script (utilization of the L-shaped core)
+     - not run yet
+   * - R13
+     - With a toggle for the control word and both sides reset to 0, an even
+       number of CTRL writes leaves the toggle at the core's last-seen value.
+       A core reset alone then leaves the core disabled while the registers
+       read enabled, and a register reset alone sends no edge, so the core
+       keeps starting frames.
+     - high
+     - The register side sends CTRL again and again over a
+       request/acknowledge round, and the register reset is synchronized
+       into the core.
+     - the bench run resets
+     - not run yet

@@ -1,0 +1,609 @@
+Plan
+====
+
+impatiens-pfb is the polyphase channelizer lane-exchange unit of the payload
+SoC. There is one unit per receive polarization, two per die. It accepts
+complex samples from the front end, runs them through a 64-branch polyphase
+filter, sends each frame of branch outputs to the FFT engine that the top
+places in the block's notch, and puts the returned bins back into channel
+order for the vector DSP clusters.
+
+We build it as one flat level on sky130hd at 106.25 MHz, with fourteen
+sky130_sram_1kbyte_1rw1r_32x256_8 macros. The ports and registers, and what
+is seen at them, are specified in the interface specification.
+
+The cell counts and the cell area in this plan, and the outline derived from
+them, are the plan's estimates. No synthesis, placement or routing figure
+exists yet. The outline is fixed at RTL freeze
+from the measured cell area, and the sizes in section Floorplan are then
+derived again with the same rules.
+
+Signal processing
+-----------------
+
+The filter has 64 channels and decimates by 32, so the channels are
+oversampled by two. A 1,024-tap real prototype filter h is split into 64
+branches of 16 taps.
+
+- Input sample n is the n-th sample accepted since the core left reset.
+  Frame f holds samples 32f to 32f + 31, and its newest sample is 32f + 31.
+- Branch k of frame f (k = 0 to 63) is
+
+  .. math::
+
+     v_k = \sum_{m=0}^{15} h[k + 64m] \, x[32f + 31 - k - 64m]
+
+  where samples before sample 0 count as zero.
+- I and Q are filtered separately with the same real taps.
+- In odd frames v_k and v_(k+32) trade places when the frame is sent. This
+  is the half-frame circular shift that the 2x oversampling needs.
+
+Numerics
+~~~~~~~~
+
+Samples, taps and returned bins are 16-bit two's complement. Products are 32
+bits and accumulators 40 bits. A sum of 16 products is at most 2^34 in
+magnitude, so the accumulator never overflows.
+
+Each branch output is 18 bits for I and 18 bits for Q, rounded half up at
+bit 15 and saturated::
+
+   y = sat18((acc + 2**14) >>> 15)
+
+Here ``>>>`` is an arithmetic shift and sat18 clamps to the range -2^17 to
+2^17 - 1.
+
+Sizing parameter
+~~~~~~~~~~~~~~~~
+
+The number of filter lanes L is a parameter of the top module. Its legal
+values are 8 and 16. The requirements accept 8 to 16 lanes, and within that
+range only 8 and 16 divide 1,024 and are multiples of 8, as the frame schedule
+and the bank mapping need. The implementation uses L = 16. The testbench
+also runs at L = 8, where a frame takes 132 cycles.
+
+Every rule in this plan is written in terms of L, and the model, the RTL and
+the testbench follow the same rules.
+
+Frame schedule
+--------------
+
+A frame takes 1,024/L + 4 cycles, 68 cycles at L = 16.
+
+- Cycles 0 to 3 are the reserved slots. In slot s, port 0 of delay-line bank b
+  writes staged sample 32f + 8s + b at word 4f + s (modulo 256). Eight banks
+  and four slots write the frame's 32 samples.
+- The other 1,024/L cycles are compute cycles, in 64/L phases q of 16 taps m.
+  In cycle 4 + 16q + m every lane j (0 to L - 1) reads tap m of branch
+  j + Lq.
+- Port 0 of the coefficient banks serves the register port in every cycle
+  that is not a compute cycle of a running frame. These are the reserved
+  slots, the delay-line clear and all idle time, so a coefficient access
+  waits at most 1,024/L cycles for the memory whether or not samples flow.
+
+A frame starts when all of these hold:
+
+- a staging buffer holds 32 samples,
+- the permutation buffer half for the frame is free,
+- the core's copy of CTRL has ENABLE set.
+
+The frame start latches COEF_SET for all taps of the frame. A started frame
+runs all of its cycles without a stall, so no stage of the lanes ever holds.
+Frames can run back to back, with cycle 0 of frame f + 1 right after the last
+compute cycle of frame f.
+
+Frame parity
+~~~~~~~~~~~~
+
+The first frame after a core reset is frame 0, and frames alternate between
+the two permutation halves, so the half index is the frame parity. The parity
+travels down the lane pipeline beside the tap-0 clear flag.
+
+This matters because the last branches of a frame arrive late. At L = 16,
+tap 15 of branches 48 to 63 is read in cycle 67, and those outputs reach the
+permutation buffer in cycle 74 or later, inside frame f + 1. The write half
+and the odd-frame swap must therefore come from the parity carried with the
+data, never from the sequencer's current frame.
+
+Throughput
+~~~~~~~~~~
+
+At L = 16 the block takes 32 samples per 68 cycles, which is 50.0 MS/s at
+106.25 MHz (25.8 MS/s at L = 8). The testbench's sustained workload reports
+the mean number of cycles between frame starts as the figure frame_cycles,
+and the specification's goal for it at L = 16 is at most 68.
+
+Memories and bank mapping
+-------------------------
+
+All fourteen macros are sky130_sram_1kbyte_1rw1r_32x256_8 (479.78 x 397.5 um,
+256 words of 32 bits, port 0 read/write and port 1 read only). Each one
+obstructs met1 to met4 over its whole area. Its pins are on all four edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge (R0)
+     - Layer
+     - Pins
+   * - bottom
+     - met4
+     - clk0, din0, dout0, wmask0, addr0[0], and addr1[7:4] of port 1
+   * - left
+     - met3
+     - csb0, web0, addr0[7:1] (y 28 to 171 um)
+   * - top
+     - met4
+     - clk1, dout1, addr1[0]
+   * - right
+     - met3
+     - addr1[3:1] (y 68 to 83 um), csb1 (y 382 um)
+
+Every macro therefore needs routing room on both sides, and port 1 is driven
+from both long edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Count
+     - Contents
+     - Port 0
+     - Port 1
+   * - Delay-line bank
+     - 8
+     - samples
+     - slot writes, reads for lanes 0 to 7
+     - reads for lanes 8 to 15
+   * - Coefficient bank
+     - 4
+     - two taps per word, both sets
+     - register port outside compute cycles, reads for lanes 0 to 7
+     - reads for lanes 8 to 15
+   * - Reorder bank
+     - 2
+     - returned bins, two 32-word halves each
+     - writes from the FFT return
+     - reads for the channel output
+
+Delay line
+~~~~~~~~~~
+
+The delay line holds 2,048 samples and is addressed modulo 2,048. Sample
+address a is in bank a mod 8 at word (a >> 3) mod 256, and frame f writes
+addresses 32f to 32f + 31.
+
+Lane j at tap m of phase q reads the sample o = j + Lq + 64m behind the
+newest sample B = 32f + 31. Since Lq + 64m is a multiple of 8, its bank is
+(B - o) mod 8 = (B - j) mod 8. B mod 8 is 7 in every frame, so lane j always
+reads bank (7 - j) mod 8. At L = 16 lanes j and j + 8 share a bank on
+different ports, and no port ever takes two reads in a cycle.
+
+- Port 0 reads word (B >> 3) - (L/8)q - 8m, modulo 256.
+- At L = 16 port 1 reads one word lower. At L = 8 port 1 is unused.
+
+The RTL wires lane j to bank (7 - j) mod 8 with no mux between the macro and
+its read register. The model keeps the general formula, and the testbench
+must check it with its own address model.
+
+After a core reset the core writes zeros to all 256 words of the eight banks
+(256 cycles, one word of every bank per cycle) before smp_ready rises, so no
+output depends on the memory's power-up contents.
+
+Coefficients
+~~~~~~~~~~~~
+
+Set s holds taps h[0] to h[1023] as 512 words, with word w holding h[2w] and
+h[2w + 1] as the interface specification, section Coefficient window, gives.
+Word w of set s is in coefficient bank w mod 4 at address 128s + (w >> 2).
+
+- Lane j reads coefficient bank (j >> 1) mod 4 and takes tap half j mod 2 of
+  the word.
+- Port 0 reads address (L/8)q + 8m + 128s.
+- At L = 16 port 1 reads that address plus 1. At L = 8 port 1 is unused.
+
+Coefficients have no reset and survive a core reset. They are loaded through
+the register port.
+
+Addressing and macro timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One address register per port serves all banks of a kind, and the address
+registers are copied at each macro.
+
+The macro's read data appear after the falling edge of its clock, so the
+read register at its pins has half a cycle. Only a typical Liberty view of
+the macro exists. Timing on the SRAM paths carries a 10% derate, and every
+figure that rests on it is an estimate.
+
+The Liberty view limits the slew at the address and mask pins to 0.04 ns.
+Each address pin is driven by its own strong inverter (inv_12, inv_16 or
+clkinv_16) placed within about 20 um of the pin, and the register holds the
+inverted value. A pin is listed as a timing exception in the sign-off
+configuration only where a run shows that no cell meets the limit there, with
+the run's figure. wmask0 is tied high, since every write is a whole word.
+
+Units
+-----
+
+SRAMs, clock gates, synchronizers and reset synchronizers sit behind wrapper
+modules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Count
+     - Contents
+     - Cells (estimate, all units)
+   * - Input commutator
+     - 1
+     - two 32-sample staging buffers, smp handshake, slot write data
+     - 2,600
+   * - Sequencer
+     - 1
+     - frame start, schedule counter, frame parity, newest address,
+       coefficient set, lane control
+     - 400
+   * - Delay-line bank
+     - 8
+     - macro wrapper, local address copy, read registers at the pins
+     - 800
+   * - Coefficient bank
+     - 4
+     - macro wrapper, local address copy, read registers at the pins
+     - 400
+   * - Filter lane
+     - 16
+     - sample and tap transport, two 16x16 multipliers, two 40-bit
+       accumulators, round and saturate
+     - 48,000
+   * - Stride permutation
+     - 1
+     - two halves of 64 entries of 36-bit flops, read mux, odd-frame swap,
+       fft_tx handshake
+     - 7,500
+   * - Reverse commutator
+     - 1
+     - fft_rx input registers, reorder wrappers, output stage, chn handshake
+     - 700
+   * - Register block
+     - 1
+     - register port, control and status, coefficient window, crossings
+     - 1,200
+
+This gives about 61,000 cells after synthesis and about 75,000 after clock
+tree and repair. The block was planned at about 88,000 placed cells and
+1.0 mm2 of cells, and the floorplan below keeps that area until the first
+synthesis count replaces it.
+
+Lane pipeline
+-------------
+
+Each lane computes one branch at a time. It takes one sample and one tap per
+cycle for I and Q, multiplies them and accumulates 16 products. The table
+counts register loads from the sequencer's address register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Register loaded
+   * - 0
+     - sequencer address register
+   * - 1
+     - address copy at each macro
+   * - 2
+     - macro input register (read data valid after the falling edge)
+   * - 3
+     - read register placed at the macro pins
+   * - 4
+     - transport register at the lane
+   * - 5
+     - multiply stage 1, partial products reduced to two rows
+   * - 6
+     - multiply stage 2, carry-propagate add into the product register
+   * - 7
+     - accumulator, cleared on tap 0 of each branch
+
+Read address to accumulator update is 7 cycles against a limit of 8. One
+spare stage remains, for an extra transport or multiply stage if placed
+timing asks for one. An RTL assertion checks that each accumulator update
+follows the load of its read address by at most 8 cycles.
+
+Each accumulate-and-clear loop closes in one cycle. After tap 15 the branch
+value is rounded, saturated and registered, and it is carried to the
+permutation buffer with its entry number and half index.
+
+Stride permutation and reverse commutator
+-----------------------------------------
+
+The permutation buffer has two halves of 64 entries of 36 bits.
+
+- Entry k of a half is written only by lane k mod L, so the L write ports are
+  clock-gated loads with no write mux.
+- A half is sent once it is complete. Pair i (0 to 31) is read through the
+  mux as v_i and v_(i+32), swapped when the half holds an odd frame.
+- The pair goes into output flops at the notch's south-facing edge behind a
+  two-entry skid, so fft_tx_ready steers only the skid and the port path
+  starts at a flop. fft_tx_last marks pair 31.
+- A half is free again once its pair 31 has entered the output stage.
+
+The FFT returns pair c (0 to 31) as bins r and r + 32, where r is the 5-bit
+bit reversal of c. Bin r is written to reorder bank 0 and bin r + 32 to bank
+1, at word r of the half that the frame owns. Each bank is double-buffered
+by address, so one half fills while the other drains.
+
+- The reverse commutator counts the pairs it takes and checks fft_rx_last
+  against pair 31. A misaligned frame is dropped and never reaches the chn
+  port, and the sticky bit RX_DROP is set. The interface specification,
+  section FFT return, gives the exact rules for an early and a missing last.
+- The channel output reads bank 0 and then bank 1 in natural order, one
+  channel per cycle with chn_index. A frame's 64 channels take 64 of its 68
+  cycles at L = 16.
+
+Flow control
+------------
+
+Every output leaves a flop placed at its pin, every input is captured by a
+flop placed at its pin, and each ready input steers only a skid buffer.
+Backpressure travels upstream.
+
+- A held chn_ready fills the reorder halves and drops fft_rx_ready.
+- A held fft_tx_ready keeps permutation halves busy, which stops frame
+  starts.
+- Stopped frames fill the staging buffers and drop smp_ready.
+
+A frame that has started is never stalled, so backpressure acts only at
+frame starts. The two staging buffers let the input fill one buffer while the
+reserved slots of a frame empty the other.
+
+Resets
+------
+
+rst_core_n and rst_reg_n are asserted asynchronously and released through a
+two-stage reset synchronizer in their own domain. With test_mode high the
+synchronizers are bypassed so that the tester owns the resets. Either domain
+can be reset alone, and the interface specification, section Resets, gives
+what is seen at the ports.
+
+Control word
+~~~~~~~~~~~~
+
+The core works from its own copy of CTRL, which crosses as one word.
+
+- The register side sends its CTRL value to the core again and again over a
+  four-phase request/acknowledge handshake. It holds the word steady while
+  the request is high.
+- The core synchronizes the request and loads the whole word in one cycle
+  when the request arrives, then raises its acknowledge.
+- A CTRL write is acknowledged on the register port once a round that began
+  after the write has completed, so the core holds the written value. While
+  the core is in reset the write is acknowledged without waiting.
+- The register reset is also synchronized into the core domain. It clears the
+  core's copy of CTRL at once, so the core starts no new frame from the moment
+  the register domain enters reset.
+
+A core reset alone returns the core's copy to its reset value. The next round
+of the handshake loads it again, so an enabled block resumes without a new
+write. A register reset alone clears the copy through the synchronized
+register reset, and the rounds that follow the release carry the default
+value.
+
+An earlier version sent a toggle through a synchronizer for each CTRL write.
+After an even number of writes the toggle matched the reset value on both
+sides, so a reset of one domain alone either left the core disabled while the
+register read enabled, or sent no edge at all and the core kept starting
+frames. The continuous handshake returns to a known state after a reset of
+either side, and the synchronized register reset covers the time while the
+register domain is in reset.
+
+Coefficient accesses
+~~~~~~~~~~~~~~~~~~~~
+
+COEF_DATA accesses cross with their own four-phase request/acknowledge
+handshake.
+
+- The held address, write data and read data have no reset.
+- A request is served only while its synchronized level is still high in the
+  access cycle.
+- A new request waits until the synchronized acknowledge is low.
+- Registers that drive macro chip selects and write enables are reset through
+  the synchronized reset, so a reset edge never lands inside a macro access.
+
+An access that is open at a reset of either domain is therefore done in full
+with the host's values or not done at all. After a core reset it is done once
+the core leaves reset.
+
+Core state after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset empties the staging buffers, the running frames, the permutation
+buffer, the reverse commutator and all flow control. The core then runs the
+delay-line clear, and the first frame after it is frame 0. The FFT engine
+must be reset with rst_core_n, which the integration notes ask of the top.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - func
+     - scan_shift
+   * - clk_core
+     - 9.4117 ns (106.25 MHz)
+     - 40 ns (25 MHz)
+   * - clk_reg
+     - 25 ns (40 MHz), asynchronous to clk_core
+     - 40 ns (25 MHz)
+
+- The modes are func and scan_shift.
+- Uncertainty is 0.28 ns for setup and 0.05 ns for hold in both modes.
+- Setup and hold are signed off at ss_100C_1v60 with maximum RC and at
+  ff_n40C_1v95 with minimum RC, with 5% OCV. tt_025C_1v80 with nominal RC is
+  the typical corner.
+- SRAM paths carry the further 10% derate of section Memories and bank
+  mapping.
+- Port budgets count from the mean clock arrival at the port registers. The
+  budgets are in the interface specification, section Ports, and the drivers
+  and loads assumed at the ports are in the integration notes.
+
+The two clocks meet only in the CTRL rounds, the coefficient access
+handshake, the status bits and the synchronized resets. Requests,
+acknowledges, status bits and resets pass through synchronizer wrappers, and
+the words that go with a request are held steady until it is acknowledged.
+
+Scan and clock gating
+---------------------
+
+The design has full scan with 17 chains.
+
+- Chains 0 to 15 are on clk_core, and chain 16 is on clk_reg.
+- The scan ports stand in the RTL with scan_out tied low. Flops are swapped
+  for scan flops after the floorplan, and the chains are stitched by location
+  after placement.
+- The 16 clk_core chains differ in length by at most 10%. Chain 16 holds every
+  clk_reg flop.
+- No chain ends on the first stage of a synchronizer, since that flop samples
+  an asynchronous signal.
+
+Clock gates are sky130_fd_sc_hd__sdlclkp behind a wrapper. They gate wide
+loads such as the permutation buffer's write ports. scan_en drives the scan
+enable of every gate and opens it, so the shift reaches every flop.
+
+Floorplan
+---------
+
+The outline is an L. Its bounding box has an aspect of 1.3:1 (W:H), and the
+notch is the north-east corner, x from 0.6W to W and y from 0.55H to H. The
+top places the FFT engine in the notch. Utilization is 55%, counted as
+standard cells, taps and macros over the L-shaped core.
+
+Sizes
+~~~~~
+
+The outline follows from the areas.
+
+- The macros take 14 x 479.78 x 397.5 um = 2.67 mm2.
+- The standard cells take an estimated 1.0 mm2.
+- At 55% the core must be (1.0 + 2.67) / 0.55 = 6.67 mm2.
+- The L is W x H less the notch, 0.82 WH. With W = 1.3H this is 1.066 H^2,
+  so H = 2,502 um and W = 3,252 um. We use 3,250 x 2,500 um.
+- The notch is 0.4W x 0.45H = 1,300 x 1,125 um, from x 1,950 to 3,250 and
+  from y 1,375 to 2,500.
+- The L-shaped core is then 3,250 x 2,500 - 1,300 x 1,125 = 6.66 mm2, which
+  gives 55.1% utilization.
+
+A rectangle with the notch closed would cover the FFT engine's site in the
+hand-off views and give 45% utilization, so it is no fallback. The die is
+the L-shaped polygon from the first trial floorplan on, and it is taken
+through placement and the early sign-off run. If a tool cannot read the
+polygon, that is recorded as a tool fault with what was seen.
+
+Regions
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+     - y (um)
+     - Contents
+   * - West column
+     - 0 to about 1,600
+     - 0 to 2,500
+     - four quad rows of three macros, five bands of lanes, input commutator
+       and register block in the south band
+   * - Corridor
+     - about 1,600 to 1,950
+     - 0 to 2,500
+     - lane outputs toward the permutation buffer, channel data toward the
+       south edge, FFT return input registers
+   * - South-east arm
+     - 1,950 to 3,250
+     - 0 to 1,375
+     - permutation buffer, reorder banks, channel output stage
+
+The filter is built as four quads. Quad c holds delay-line banks 7 - 2c and
+6 - 2c and coefficient bank c, which are exactly the macros that its lanes
+read. Lanes 2c and 2c + 1 sit on the port 0 side of the row, and lanes 2c + 8
+and 2c + 9 on the port 1 side.
+
+West column
+~~~~~~~~~~~
+
+- A row is three macros with channels of about 35 um west of the first macro
+  and between macros. That is 3 x 479.78 + 3 x 35 = 1,544 um, and we allow
+  about 1,600 um so that the east macro's side pins also have room before the
+  corridor.
+- Bands of about 180 um separate the rows, with one more band at each of the
+  south and north edges, so 4 x 397.5 + 5 x 182 = 2,500 um. No macro row touches the
+  south or north edge, because both long edges carry pins.
+- Orientations are R0, MX, MY and R180 only, never rotated, since the
+  long-edge pins are on met4. In a row the macros alternate R0 and MY (or MX
+  and R180), so that facing side-pin groups share one channel.
+- Neighbouring rows turn the same port toward the band between them. An
+  inner band therefore holds four lanes and an outer band two.
+- The input commutator and the register block sit in the south band, which
+  holds only two lanes, and the sample and register pins open into it. The
+  middle band keeps its four lanes and the through-wires of the slot write
+  data and the lane outputs.
+- Cell density in every band must stay at or below 65% after global
+  placement.
+
+South-east arm and pins
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- The permutation buffer runs along the notch's south-facing edge, from the
+  inner corner eastward, under the FFT send pins.
+- The two reorder banks sit below it, with port 0 facing up toward the FFT
+  return path and port 1 facing down toward the channel output pins on the
+  south edge.
+- The FFT return pins sit on the lower part of the notch's west-facing edge,
+  next to the inner corner, with their input registers in the corridor.
+- Samples, the register port, scan, test_mode, clocks and resets are on the
+  west edge. The interface specification, section Ports, gives the edge of
+  every port.
+
+The corridor gets pipeline registers where the distance asks for one.
+Registers added there on the lane outputs come after the accumulator, so they
+do not count in the read-to-update latency.
+
+Power and routing
+-----------------
+
+- The standard cells have met1 rails.
+- Vertical met4 straps run over the standard-cell areas (the bands, the
+  channels, the corridor and the arm).
+- Horizontal met5 straps cover the whole L. They are the block's supply pins,
+  where the SoC's straps land. They cross the macros and reach the macros'
+  met4 vccd1 and vssd1 pins through via4.
+- Signals use li1 to met4. met5 carries no signals.
+
+The static IR drop limit is 3% per rail, with 4 mW in each SRAM. In a
+hierarchy the drops of the levels add, so the chip's IR budget is shared
+between the levels, and this block's share is measured from its met5 supply
+pins.
+
+Kit update
+----------
+
+After the frozen design signs off, the kit update is taken as an ECO on the
+frozen routed database. The level is impatiens_pfb and the ECO level is
+impatiens_pfb_eco, with the same limits.
+
+- A script builds the updated kit from the installed one at build time. It
+  bans every x1 flop and scan flop, the mux4, xor3 and xnor3 families,
+  clkbuf_1 and clkinv_1, and raises wire capacitance per unit length by 10%
+  on all routing layers and by 15% on met1.
+- The ECO swaps each banned instance for an allowed equivalent, legalizes with
+  the other cells held, reroutes the touched nets and repairs timing against
+  the raised capacitance.
+- The outline, macros, pins and grid stay frozen, and the ECO netlist is
+  proved equivalent to the frozen one.
+
+The frozen design keeps the installed kit, so the ECO has real work. We keep
+spare room near flops and some setup margin for it.
