@@ -129,3 +129,5 @@ check_floorplan_bad:
 	else \
 	  echo "check_floorplan rejected the bad layout, as it must"; \
 	fi
+
+include tools/equivalence.mk
