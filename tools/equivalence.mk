@@ -7,7 +7,7 @@ EQUIVALENCE_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc
   $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 LAYOUT_NETLIST = $(EQUIVALENCE_DIR)/netlists/$(EQUIVALENCE_STAGE).v
 
-.PHONY: eqcheck_synth eqcheck_layout eqcheck_bad
+.PHONY: equivalence_synth equivalence_layout equivalence_bad
 
 # REFERENCE, NETLIST COPY AND JOB
 
@@ -31,16 +31,16 @@ endef
 # than the one expected.
 define equivalence_run
 	cd -P $(EQUIVALENCE_DIR)/$(1) && { $(EQUIVALENCE_CHECKER) --config job.yaml > run.log 2>&1; echo $$? > exit_code; }
-	python3 $(EQUIVALENCE_SCRIPTS)/summary.py --name eqcheck_$(1) --expect $(2) $(EQUIVALENCE_DIR)/$(1)
+	python3 $(EQUIVALENCE_SCRIPTS)/summary.py --name equivalence_$(1) --expect $(2) $(EQUIVALENCE_DIR)/$(1)
 endef
 
 # TARGETS
 
-eqcheck_synth: $(STAMPS)/synth.sha256
+equivalence_synth: $(STAMPS)/synth.sha256
 	$(call equivalence_inputs,synth,$(NETLIST))
 	$(call equivalence_run,synth,equivalent)
 
-eqcheck_layout: $(STAMPS)/$(EQUIVALENCE_STAGE).sha256
+equivalence_layout: $(STAMPS)/$(EQUIVALENCE_STAGE).sha256
 	mkdir -p $(dir $(LAYOUT_NETLIST))
 	LAYOUT_ODB=$(RESULTS)/$(EQUIVALENCE_STAGE).odb LAYOUT_NETLIST=$(LAYOUT_NETLIST) \
 	  $(LAYOUT) -threads $(THREADS) -exit $(EQUIVALENCE_SCRIPTS)/write_netlist.tcl > $(LAYOUT_NETLIST:.v=.log) 2>&1 \
@@ -50,6 +50,6 @@ eqcheck_layout: $(STAMPS)/$(EQUIVALENCE_STAGE).sha256
 
 # The check must reject the synthesized netlist with its first NAND2 made a
 # NOR2. The netlist has to pass as it is first, or a stale one would pass here.
-eqcheck_bad: eqcheck_synth
+equivalence_bad: equivalence_synth
 	$(call equivalence_inputs,bad,$(NETLIST),--swap-gate sky130_fd_sc_hd__nand2_1 sky130_fd_sc_hd__nor2_1)
 	$(call equivalence_run,bad,different)

@@ -24,6 +24,16 @@ WRITE_DEF_COMMAND = $(LAYOUT) -threads $(THREADS) -exit flow/write_def.tcl
 # REPORTS, PICTURES AND CHECKS
 
 REPORT_COMMAND = $(LAYOUT) -threads $(THREADS) -exit flow/report_place.tcl
+STAGE_REPORT_COMMAND = $(LAYOUT) -threads $(THREADS) -exit flow/report_stage.tcl
 
 PICTURE_COMMAND = QT_QPA_PLATFORM=offscreen $(VIEWER) -threads $(THREADS) -exit flow/picture.tcl
 CHECK_COMMAND = python3 scripts/check_floorplan.py
+
+# SIMULATION
+
+SIM_THREADS ?= 4
+SIM_RUN = poppy sim --threads $(SIM_THREADS) --timescale 1ns/1ps --top $(1) $(addprefix -D,$(4)) $(addprefix -v ,$(3)) $(2)
+
+# STAGE CHECKS
+
+STAGE_CHECK_COMMAND = $(LAYOUT) -threads $(THREADS) -exit flow/stage_checks.tcl
