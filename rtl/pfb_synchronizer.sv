@@ -1,0 +1,26 @@
+// Two-flop synchronizer for a level from another clock domain.
+module pfb_synchronizer #(
+  parameter bit RESET_VALUE = 1'b0
+) (
+  input  logic clk,
+  input  logic reset_n,
+  input  logic data_in,
+  output logic data_out
+);
+
+  logic first_stage;
+  logic second_stage;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      first_stage <= RESET_VALUE;
+      second_stage <= RESET_VALUE;
+    end else begin
+      first_stage <= data_in;
+      second_stage <= first_stage;
+    end
+  end
+
+  assign data_out = second_stage;
+
+endmodule
