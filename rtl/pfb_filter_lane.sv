@@ -107,54 +107,65 @@ module pfb_filter_lane #(
     return compress40(level2[79:40], level2[39:0], level1b[39:0]);
   endfunction
 
-  // CARRY-PROPAGATE IN BYTES
-  // The five bytes of the final sum are added apart. For the three upper bytes the first stage also
-  // keeps, for each bit, whether all bits below it in the byte are one, so that the second stage
-  // only forms the carries between bytes and adds them in one level.
-  function automatic logic [15:0] byte_sum(input logic [7:0] first, input logic [7:0] second);
-    logic [8:0] sum;
-    logic [7:1] ones;                     // bit k: bits k-1:0 of the sum are all one
-    sum = {1'b0, first} + {1'b0, second};
-    ones[1] = sum[0];
-    for (int index = 2; index < 8; index++) begin
-      ones[index] = ones[index - 1] & sum[index - 1];
+  // CARRY-PROPAGATE IN NIBBLES
+  // The ten nibbles of the final sum are added apart. For bits 39:16 the first stage also keeps, for
+  // each bit, whether the bits below it in the nibble are all one, so that the second stage only
+  // forms the carries between nibbles and adds them in one level.
+  typedef struct packed {
+    logic            carry_low;           // carry out of bits 3:0
+    logic [2:1]      generate_low;        // carry out of nibbles 1 and 2
+    logic [2:1]      propagate_low;       // nibbles 1 and 2 all one
+    logic            generate_15;         // carry out of nibble 3
+    logic            bit_15;
+    logic            ones_15;             // bits 14:12 all one
+    logic [5:0][3:0] upper_sum;           // nibbles 4 to 9, bits 39:16
+    logic [4:0]      upper_generate;      // carry out of nibbles 4 to 8
+    logic [5:0][3:1] upper_ones;          // bit k: bits k-1:0 of the nibble all one
+  } pieces_t;
+
+  function automatic pieces_t nibble_sums(input logic [39:0] sum, input logic [39:0] carry);
+    pieces_t    pieces;
+    logic [4:0] nibble;
+    pieces.carry_low = 1'b0;
+    for (int index = 0; index < 10; index++) begin
+      nibble = {1'b0, sum[4 * index +: 4]} + {1'b0, carry[4 * index +: 4]};
+      if (index == 0) begin
+        pieces.carry_low = nibble[4];
+      end else if (index < 3) begin
+        pieces.generate_low[index] = nibble[4];
+        pieces.propagate_low[index] = &nibble[3:0];
+      end else if (index == 3) begin
+        pieces.generate_15 = nibble[4];
+        pieces.bit_15 = nibble[3];
+        pieces.ones_15 = &nibble[2:0];
+      end else begin
+        pieces.upper_sum[index - 4] = nibble[3:0];
+        if (index < 9) begin
+          pieces.upper_generate[index - 4] = nibble[4];
+        end
+        pieces.upper_ones[index - 4] = {&nibble[2:0], &nibble[1:0], nibble[0]};
+      end
     end
-    return {sum, ones};
+    return pieces;
   endfunction
 
-  function automatic logic [50:0] byte_sums(input logic [39:0] sum, input logic [39:0] carry);
-    logic [8:0]  first;
-    logic [8:0]  second;
-    logic [15:0] third;
-    logic [15:0] fourth;
-    logic [15:0] fifth;
-    first = {1'b0, sum[7:0]} + {1'b0, carry[7:0]};
-    second = {1'b0, sum[15:8]} + {1'b0, carry[15:8]};
-    third = byte_sum(sum[23:16], carry[23:16]);
-    fourth = byte_sum(sum[31:24], carry[31:24]);
-    fifth = byte_sum(sum[39:32], carry[39:32]);
-    return {first[8], second[8], second[7], &second[6:0], third, fourth, fifth[14:0]};
-  endfunction
-
-  // A byte plus a carry, from its sum and all-ones bits.
-  function automatic logic [7:0] byte_carry(input logic [14:0] sum_ones, input logic carry);
-    return sum_ones[14:7] ^ ({sum_ones[6:0], 1'b1} & {8{carry}});
-  endfunction
-
-  // Bits 39:15 of the final sum from the bytes and their carries.
-  function automatic logic [24:0] join_bytes(input logic [50:0] bytes);
-    logic [15:0] third;
-    logic [15:0] fourth;
-    logic        carry16;
-    logic        carry24;
-    logic        carry32;
-    third = bytes[46:31];
-    fourth = bytes[30:15];
-    carry16 = bytes[49] | (bytes[50] & bytes[48] & bytes[47]);
-    carry24 = third[15] | (carry16 & third[14] & third[6]);
-    carry32 = fourth[15] | (carry24 & fourth[14] & fourth[6]);
-    return {byte_carry(bytes[14:0], carry32), byte_carry(fourth[14:0], carry24),
-            byte_carry(third[14:0], carry16), bytes[48] ^ (bytes[50] & bytes[47])};
+  // Bits 39:15 of the final sum from the nibbles and their carries.
+  function automatic logic [24:0] join_nibbles(input pieces_t pieces);
+    logic        carry;
+    logic [24:0] value;
+    carry = pieces.carry_low;
+    for (int index = 1; index < 3; index++) begin
+      carry = pieces.generate_low[index] | (pieces.propagate_low[index] & carry);
+    end
+    value[0] = pieces.bit_15 ^ (pieces.ones_15 & carry);
+    carry = pieces.generate_15 | (pieces.bit_15 & pieces.ones_15 & carry);
+    for (int index = 0; index < 6; index++) begin
+      value[4 * index + 1 +: 4] = pieces.upper_sum[index] ^ ({pieces.upper_ones[index], 1'b1} & {4{carry}});
+      if (index < 5) begin
+        carry = pieces.upper_generate[index] | (pieces.upper_sum[index][3] & pieces.upper_ones[index][3] & carry);
+      end
+    end
+    return value;
   endfunction
 
   function automatic logic [17:0] saturate(input logic [24:0] shifted);
@@ -224,7 +235,7 @@ module pfb_filter_lane #(
 
   // VALID FLAGS
   logic sum_ready;
-  logic bytes_ready;
+  logic pieces_ready;
   logic value_ready;
 
   always_ff @(posedge clk_core or negedge reset_n) begin
@@ -232,15 +243,15 @@ module pfb_filter_lane #(
       transport_valid <= 1'b0;
       rows_valid <= 1'b0;
       sum_ready <= 1'b0;
-      bytes_ready <= 1'b0;
+      pieces_ready <= 1'b0;
       value_ready <= 1'b0;
       result_valid <= 1'b0;
     end else begin
       transport_valid <= tap_valid;
       rows_valid <= transport_valid;
       sum_ready <= rows_valid && rows_last;
-      bytes_ready <= sum_ready;
-      value_ready <= bytes_ready;
+      pieces_ready <= sum_ready;
+      value_ready <= pieces_ready;
       result_valid <= value_ready;
     end
   end
@@ -282,24 +293,24 @@ module pfb_filter_lane #(
   // CARRY-PROPAGATE
   // The final sum is needed once per branch, so its carries are resolved over two stages. Each
   // stage holds its value until the next branch ends 16 cycles later.
-  logic                  bytes_clk;
-  logic [50:0]           bytes_i;
-  logic [50:0]           bytes_q;
-  logic                  bytes_half;
-  logic [PHASE_BITS-1:0] bytes_phase;
+  logic                  pieces_clk;
+  pieces_t               pieces_i;
+  pieces_t               pieces_q;
+  logic                  pieces_half;
+  logic [PHASE_BITS-1:0] pieces_phase;
 
-  pfb_clock_gate u_bytes_gate (
+  pfb_clock_gate u_pieces_gate (
     .clk       (clk_core),
     .enable    (sum_ready),
     .scan_en   (scan_en),
-    .gated_clk (bytes_clk)
+    .gated_clk (pieces_clk)
   );
 
-  always_ff @(posedge bytes_clk) begin
-    bytes_i <= byte_sums(sum_i, {carry_i, 3'd0});
-    bytes_q <= byte_sums(sum_q, {carry_q, 3'd0});
-    bytes_half <= sum_half;
-    bytes_phase <= sum_phase;
+  always_ff @(posedge pieces_clk) begin
+    pieces_i <= nibble_sums(sum_i, {carry_i, 3'd0});
+    pieces_q <= nibble_sums(sum_q, {carry_q, 3'd0});
+    pieces_half <= sum_half;
+    pieces_phase <= sum_phase;
   end
 
   logic        value_clk;
@@ -308,14 +319,14 @@ module pfb_filter_lane #(
 
   pfb_clock_gate u_value_gate (
     .clk       (clk_core),
-    .enable    (bytes_ready),
+    .enable    (pieces_ready),
     .scan_en   (scan_en),
     .gated_clk (value_clk)
   );
 
   always_ff @(posedge value_clk) begin
-    value_i <= join_bytes(bytes_i);
-    value_q <= join_bytes(bytes_q);
+    value_i <= join_nibbles(pieces_i);
+    value_q <= join_nibbles(pieces_q);
   end
 
   // SATURATE
@@ -330,8 +341,8 @@ module pfb_filter_lane #(
 
   always_ff @(posedge result_clk) begin
     result <= {saturate(value_i), saturate(value_q)};
-    result_half <= bytes_half;
-    result_phase <= bytes_phase;
+    result_half <= pieces_half;
+    result_phase <= pieces_phase;
   end
 
 endmodule

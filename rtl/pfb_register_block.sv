@@ -34,9 +34,10 @@ module pfb_register_block (
   localparam logic [7:0] ADDRESS_COEF_ADDR = 8'h02;
   localparam logic [7:0] ADDRESS_COEF_DATA = 8'h03;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     CONTROL_WAIT,
+    ACCESS_LOAD,
     ACCESS_START,
     ACCESS_WAIT
   } state_t;
@@ -117,10 +118,8 @@ module pfb_register_block (
   logic [31:0] access_read_data;
   logic [31:0] read_value;
 
-  // The pin registers still show a finished access in the two cycles after reg_ack. They have no
-  // reset, so no access starts while the reset is asserted, which would reload the held address
-  // from the cleared COEF_ADDR while the core may still serve the request open at the reset.
-  assign start = register_reset_n && request_in && !reg_ack && !acknowledged && (state == IDLE);
+  // The pin registers still show a finished access in the two cycles after reg_ack.
+  assign start = request_in && !reg_ack && !acknowledged && (state == IDLE);
   assign control_write = start && write_in && (address_in == ADDRESS_CONTROL);
   assign control_next = control_write ? data_in[2:0] : control;
 
@@ -150,7 +149,7 @@ module pfb_register_block (
         IDLE: begin
           if (start) begin
             if (address_in == ADDRESS_COEF_DATA) begin
-              state <= ACCESS_START;
+              state <= ACCESS_LOAD;
             end else if (control_write && core_alive_sync) begin
               state <= CONTROL_WAIT;
             end else begin
@@ -169,6 +168,9 @@ module pfb_register_block (
             reg_ack <= 1'b1;
             state <= IDLE;
           end
+        end
+        ACCESS_LOAD: begin
+          state <= ACCESS_START;
         end
         ACCESS_START: begin
           if (!access_ack_sync) begin
@@ -192,9 +194,11 @@ module pfb_register_block (
   end
 
   // HELD COEFFICIENT ACCESS
-  // No reset, so that an access open at a reset of either domain is done with the host's values or not at all.
+  // No reset, so that an access open at a reset of either domain is done with the host's values or
+  // not at all. They load only in their own state, which a register reset leaves at once: the pin
+  // registers have no reset and may still show the request, while the core may still serve it.
   always_ff @(posedge clk_reg) begin
-    if (start && (address_in == ADDRESS_COEF_DATA)) begin
+    if (state == ACCESS_LOAD) begin
       access_address <= coef_address;
       access_write <= write_in;
       access_data <= data_in;
@@ -288,10 +292,16 @@ module pfb_register_block (
     end
   end
 
-  // The coefficient banks hold the word read for the register block four cycles after the grant.
+  // The bank number is copied at the grant, so that the read-back select is a core path. The
+  // coefficient banks hold the word read for the register block four cycles after the grant.
+  logic [1:0] access_bank;
+
   always_ff @(posedge clk_core) begin
+    if (access_grant) begin
+      access_bank <= access_address[1:0];
+    end
     if (grant_delay[3]) begin
-      access_read_data <= access_word[access_address[1:0]];
+      access_read_data <= access_word[access_bank];
     end
   end
 

@@ -152,6 +152,12 @@ module impatiens_pfb_tb #(
   real frame_first_time [longint];
   longint frame_first_cycle [longint];
   logic [1:0] frame_sets [longint];
+  longint frame_start_take [longint];
+  longint frame_end_take [longint];
+  longint stall_frame;
+  int stall_pair;
+  int stall_cycles;
+  int stall_left;
   longint frames_checked;
   longint frames_since_reset;
   logic [1:0] last_frame_sets;
@@ -359,6 +365,10 @@ module impatiens_pfb_tb #(
     tx_pair = 0;
     tx_stamped = 0;
     tx_pairs = '0;
+    stall_frame = -1;
+    stall_pair = 0;
+    stall_cycles = 0;
+    stall_left = 0;
     frames_checked = 0;
     frames_since_reset = 0;
     last_frame_sets = '0;
@@ -513,6 +523,8 @@ module impatiens_pfb_tb #(
     frame_first_time.delete();
     frame_first_cycle.delete();
     frame_sets.delete();
+    frame_start_take.delete();
+    frame_end_take.delete();
     tx_frame = 0;
     tx_pair = 0;
     tx_stamped = 0;
@@ -651,6 +663,14 @@ module impatiens_pfb_tb #(
     endcase
     if (fft_queue.size() + int'(return_active) >= fft_capacity)
       ready = 0;
+    if (fft_tx_valid === 1'b1 && tx_frame == stall_frame && tx_pair == stall_pair) begin
+      stall_frame = -1;
+      stall_left = stall_cycles;
+    end
+    if (stall_left > 0) begin
+      stall_left--;
+      ready = 0;
+    end
     if (core_first_cycle)
       ready = 1;
     fft_tx_ready <= ready;
@@ -662,8 +682,12 @@ module impatiens_pfb_tb #(
     if (tx_now[72] !== (tx_pair == PAIRS - 1))
       fail($sformatf("frame %0d pair %0d: fft_tx_last is %b", tx_frame, tx_pair, tx_now[72]));
     tx_pairs[tx_pair] = tx_now[71:0];
-    if (tx_pair == PAIRS - 1)
+    if (tx_pair == 0)
+      frame_start_take[tx_frame] = core_cycle;
+    if (tx_pair == PAIRS - 1) begin
+      frame_end_take[tx_frame] = core_cycle;
       finish_frame();
+    end
     else
       tx_pair++;
   endfunction
@@ -1370,8 +1394,10 @@ module impatiens_pfb_tb #(
   // COEFFICIENTS AND SET SWITCH
   task automatic run_coefficients();
     logic [31:0] edge_samples [4];
+    logic [31:0] largest_samples [2];
     int new_set;
     edge_samples = '{32'h7fff_8000, 32'h4000_c000, 32'h8000_7fff, 32'hc001_3fff};
+    largest_samples = '{32'h8000_7fff, 32'h7fff_8000};
     bring_up();
 
     // register map
@@ -1494,6 +1520,19 @@ module impatiens_pfb_tb #(
     end
     if (last_frame_sets != 2'b10)
       fail($sformatf("frames after reloading set 1 match %b", last_frame_sets));
+
+    // largest sums, every tap of set 0 at -32768 and a full-scale constant
+    for (int word = 0; word < COEF_WORDS; word++)
+      coef_image[word] = 32'h8000_8000;
+    coef_write_range(0, COEF_WORDS);
+    ctrl_write(CTRL_ENABLE);
+    foreach (largest_samples[index]) begin
+      constant_sample = largest_samples[index];
+      feed(36 * FRAME_SAMPLES);
+      wait_quiet(36 * FRAME_CYCLES + 3000, "largest sums");
+    end
+    if (last_frame_sets[0] !== 1'b1)
+      fail($sformatf("frames with the largest sums match sets %b", last_frame_sets));
     expect_status("STATUS at the end");
   endtask
 
@@ -1621,7 +1660,8 @@ module impatiens_pfb_tb #(
   endtask
 
   // RESETS SWEPT OVER AN OPEN COEFFICIENT ACCESS
-  task automatic sweep_core_reset(bit write, real delay, int word);
+  // A width of zero holds rst_core_n low for about three clk_core cycles
+  task automatic sweep_core_reset(bit write, real delay, int word, real width = 0.0);
     logic [31:0] data;
     logic [31:0] value;
     bit acknowledged;
@@ -1634,14 +1674,19 @@ module impatiens_pfb_tb #(
         #(delay);
         rst_core_n <= 1'b0;
         core_reset_asserted();
-        #(2.5 * core_period + 0.37);
-        @(negedge clk_core);
+        if (width > 0.0)
+          #(width);
+        else begin
+          #(2.5 * core_period + 0.37);
+          @(negedge clk_core);
+        end
         rst_core_n <= 1'b1;
         core_reset_released();
       end
     join
     if (!acknowledged) begin
-      fail($sformatf("COEF_DATA %s over a core reset %0.1f ns in was not acknowledged", write ? "write" : "read", delay));
+      fail($sformatf("COEF_DATA %s over a core reset %0.1f ns in, %0.1f ns wide, was not acknowledged", write ? "write" : "read",
+                     delay, width));
       return;
     end
     if (write) begin
@@ -1651,7 +1696,8 @@ module impatiens_pfb_tb #(
       model.load_word(word / COEF_WORDS, word % COEF_WORDS, value);
     end
     else if (data !== coef_mirror[word])
-      fail($sformatf("COEF_DATA read over a core reset %0.1f ns in returned %h, expected %h", delay, data, coef_mirror[word]));
+      fail($sformatf("COEF_DATA read over a core reset %0.1f ns in, %0.1f ns wide, returned %h, expected %h", delay, width,
+                     data, coef_mirror[word]));
     coef_addr_register = 10'(word + 1);
     reg_expect(ADDR_COEF_ADDR, 32'(word + 1), "COEF_ADDR after an access over a core reset");
   endtask
@@ -1695,6 +1741,7 @@ module impatiens_pfb_tb #(
 
   task automatic run_reset_sweep();
     real step;
+    real short_pulse;
     int points;
     int word;
     int unsettled [$];
@@ -1709,11 +1756,21 @@ module impatiens_pfb_tb #(
     // that are not a fraction of either clock period.
     points = int'((longest_coef_wait + 2.0 * reg_period) / 2.11) + 1;
     step = 2.11;
-    $display("reset sweep: %0d points over %0.1f ns for each of four cases", points, points * step);
+    $display("reset sweep: %0d points over %0.1f ns for each of six cases", points, points * step);
+
+    // Core resets shorter than a clk_core cycle hold the synchronized reset
+    // for two or three edges only, too few to clear a delay register that
+    // lacks its own reset.
+    short_pulse = 0.35 * core_period;
     word = 1;
     for (int point = 0; point < points; point++) begin
       sweep_core_reset(1, point * step, word);
       sweep_core_reset(0, point * step, word);
+      word = (word + 37) % 1024;
+      if (word == 0)
+        word = 1;
+      sweep_core_reset(1, point * step, word, short_pulse);
+      sweep_core_reset(0, point * step, word, short_pulse);
       word = (word + 37) % 1024;
       if (word == 0)
         word = 1;
@@ -1890,6 +1947,7 @@ module impatiens_pfb_tb #(
 
   // BACK-TO-BACK FRAMES
   task automatic run_frames();
+    longint stalled;
     bring_up();
     make_prototype(0, 0);
     coef_write_range(0, COEF_WORDS);
@@ -1906,6 +1964,21 @@ module impatiens_pfb_tb #(
         fail($sformatf("frames %0d and %0d are %0d cycles apart at full rate", frame - 1, frame,
                        frame_first_cycle[frame] - frame_first_cycle[frame - 1]));
     wait_quiet(3000, "impulse frames");
+
+    // fft_tx_ready held low from pair 30 for two frame times, so pair 31
+    // waits in the skid while the next frame completes. That frame must then
+    // follow pair 31 in the next cycle.
+    stalled = tx_frame + 2;
+    stall_frame = stalled;
+    stall_pair = PAIRS - 2;
+    stall_cycles = 2 * FRAME_CYCLES;
+    feed(5 * FRAME_SAMPLES);
+    wait_quiet(5 * FRAME_CYCLES + stall_cycles + 3000, "stall at pair 30");
+    if (!frame_end_take.exists(stalled) || !frame_start_take.exists(stalled + 1))
+      fail($sformatf("frames %0d and %0d not sent around the stall at pair 30", stalled, stalled + 1));
+    else if (frame_start_take[stalled + 1] != frame_end_take[stalled] + 1)
+      fail($sformatf("frame %0d pair 0 left %0d cycles after pair 31 of the frame before, which it waited behind",
+                     stalled + 1, frame_start_take[stalled + 1] - frame_end_take[stalled]));
   endtask
 
   // FOUR-STATE CHECK
