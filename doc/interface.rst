@@ -280,6 +280,9 @@ frame the two are exchanged: fft_tx_a carries v_(i+32) and fft_tx_b carries v_i
 (the half-frame circular shift). fft_tx_last is high with pair 31 and low with
 every other pair. Frames are sent in frame order, with no gaps in the frame
 count: every frame that starts is sent.
+Within a frame the pairs leave one per cycle while fft_tx_ready is high. A
+frame that is complete when pair 31 of the frame before is taken offers its
+pair 0 in the next cycle, so frames follow each other without a gap.
 
 FFT return
 ~~~~~~~~~~
@@ -445,7 +448,8 @@ Resets
 ------
 
 rst_core_n and rst_reg_n are asserted asynchronously and released through a
-two-stage reset synchronizer in their own clock domain. With test_mode high
+two-stage reset synchronizer in their own clock domain. A reset pulse of any
+width resets its domain, a pulse shorter than one clock cycle too. With test_mode high
 the synchronizers are bypassed and the ports reset the domains directly.
 
 Core reset alone
