@@ -15,6 +15,47 @@ reported by two passes is one row below. The plan was then fixed. A second
 reading of the fixed plan gave R13. Later changes to the architecture are
 reviewed in the same way and added here.
 
+The RTL as built changed the lane arithmetic, the read path of the stride
+permutation, the buffers of the reverse commutator, the control word
+crossing, the coefficient read-back, the register port's input registers, the
+tied SRAM address pins and the address drivers. We reviewed these changes by
+reading the changed RTL against the specification and the interface
+specification in the same three passes, with each case worked cycle by cycle.
+The plan now describes the design as built.
+
+- Ordinary operation found no fault. The tap-0 start value and the frame
+  parity travel with the valid flag through the 6-cycle path, so branches 48
+  to 63 of frame f, whose last tap is read in cycle 67, are written in cycle
+  77 into the half of frame f. With fft_tx_ready high the read register and
+  the skid pass one pair per cycle and frames follow without a gap. With
+  chn_ready high the output register and three reads in flight hold four
+  channels, under the five credits, so a read is issued in every cycle.
+- Limits and mode changes found R14. Apart from it, a half is freed when its
+  pair 31 enters the read register, and the next frame's first write to that
+  half comes about 30 cycles later, so a frame start never overwrites a pair
+  still to be sent. When chn_ready falls with four channels held, one more
+  read is issued and the skid fills to exactly four. At most two fft_rx pairs
+  arrive after fft_rx_ready falls, and the two-entry buffer holds them. At
+  L = 8 port 1 of the delay-line and coefficient banks is deselected with all
+  its address pins tied, so the tied pins hold. The held COEF_DATA fields load
+  only in their own state, so an access open at a reset of either domain is
+  still done in full with the host's values or not at all, as R4 requires. A
+  CTRL write in the first two cycles after a register reset is acknowledged
+  at once, but the core's copy keeps ENABLE low until a round brings the
+  write, so no frame starts on an older value.
+- Budgets found no fault. From the COEF_DATA request rising, the core needs
+  at most two synchronizer cycles, 64 compute cycles at L = 16, the grant
+  cycle and five cycles to its acknowledge. That is 72 clk_core cycles
+  against 1,024/L + 8, and the register side uses 7 of its 12 clk_reg
+  cycles. reg_ack can rise at the third clk_reg edge after rst_reg_n rises,
+  as the interface specification allows. The routed run kept every SRAM
+  address pin under the 0.04 ns slew limit, at 0.0386 ns at worst (an
+  estimate, since the pin load comes from the typical view).
+
+R14 was then confirmed by a directed simulation of the RTL. The bench cannot
+reach it yet, because its register reset sweep lowers reg_req with the reset
+and holds the reset for more than a clk_reg cycle.
+
 The Status column says whether each covering test or run has been run.
 
 .. list-table::
@@ -161,4 +202,22 @@ The Status column says whether each covering test or run has been run.
        request/acknowledge round, and the register reset is synchronized
        into the core.
      - the bench run resets
+     - not run yet
+   * - R14
+     - A COEF_DATA read of word 5 waits through a frame's compute cycles. A
+       register reset of 0.05 ns ends 0.1 ns before a clk_reg edge that lies
+       9.26 ns before the frame's first free cycle, and the host keeps
+       reg_req high. The core grants the old request in that free cycle, and
+       its late acknowledge leaves the register side's synchronizer just as
+       the request is raised again for the retaken read, now of word 0. The
+       read is
+       acknowledged at once and returns word 5. A retaken write is
+       acknowledged before the core does it. Only a reset shorter than about
+       0.3 ns can do this.
+     - low
+     - Not fixed yet. The register side should take the acknowledge only
+       after it has seen it low with its own request high.
+     - the bench run resets, with a directed case added (register reset
+       under 0.3 ns just before a clk_reg edge, reg_req held, one clk_core
+       cycle before a frame's first free cycle)
      - not run yet

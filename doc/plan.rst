@@ -12,11 +12,9 @@ We build it as one flat level on sky130hd at 106.25 MHz, with fourteen
 sky130_sram_1kbyte_1rw1r_32x256_8 macros. The ports and registers, and what
 is seen at them, are specified in the interface specification.
 
-The cell counts and the cell area in this plan, and the outline derived from
-them, are the plan's estimates. No synthesis, placement or routing figure
-exists yet. The outline is fixed at RTL freeze
-from the measured cell area, and the sizes in section Floorplan are then
-derived again with the same rules.
+The cell counts and areas in this plan are measured, and each names the run
+that gave it (the runs table). The outline is derived from the cell area by
+the rules in section Floorplan and is fixed at RTL freeze.
 
 Signal processing
 -----------------
@@ -97,13 +95,14 @@ Frame parity
 
 The first frame after a core reset is frame 0, and frames alternate between
 the two permutation halves, so the half index is the frame parity. The parity
-travels down the lane pipeline beside the tap-0 clear flag.
+travels down the lane pipeline beside the tap-0 flag.
 
 This matters because the last branches of a frame arrive late. At L = 16,
-tap 15 of branches 48 to 63 is read in cycle 67, and those outputs reach the
-permutation buffer in cycle 74 or later, inside frame f + 1. The write half
-and the odd-frame swap must therefore come from the parity carried with the
-data, never from the sequencer's current frame.
+tap 15 of branches 48 to 63 is read in cycle 67, the accumulators take its
+product in cycle 73, and the permutation buffer takes the results in cycle
+77, inside frame f + 1. The write half and the odd-frame swap must therefore
+come from the parity carried with the data, never from the sequencer's
+current frame.
 
 Throughput
 ~~~~~~~~~~
@@ -216,12 +215,40 @@ read register at its pins has half a cycle. Only a typical Liberty view of
 the macro exists. Timing on the SRAM paths carries a 10% derate, and every
 figure that rests on it is an estimate.
 
-The Liberty view limits the slew at the address and mask pins to 0.04 ns.
-Each address pin is driven by its own strong inverter (inv_12, inv_16 or
-clkinv_16) placed within about 20 um of the pin, and the register holds the
-inverted value. A pin is listed as a timing exception in the sign-off
-configuration only where a run shows that no cell meets the limit there, with
-the run's figure. wmask0 is tied high, since every write is a whole word.
+The Liberty view limits the slew at the address and mask pins to 0.04 ns,
+measured from 10% to 90%, while the cell libraries measure from 20% to 80%.
+Each address pin that changes is therefore driven by a chain of three
+inverters, and its register holds the inverted address.
+
+- The RTL wrapper puts one inverter at the pin.
+- After the floorplan the layout flow adds two stages ahead of it, so that
+  the chain from the register is inv_16, clkinv_16 and clkinv_16 at the pin.
+  It swaps the register to its x4 size and closes the register, the three
+  inverters and their nets to repair, which would otherwise resize them or
+  buffer the nets.
+- The chains and their registers are fixed beside their pins before global
+  placement, the last inverter first.
+
+At L = 16, 20 address pins never change, and they are tied with no register
+and no inverter:
+
+- bits 7:6 of both ports of each reorder bank, which uses 64 words,
+- bit 0 of port 1 of each delay-line bank, which always reads the even word
+  below the odd word of port 0,
+- bit 0 of port 1 of each coefficient bank, which always reads the odd word
+  above the even word of port 0.
+
+Each tied pin keeps a tie cell of its own beside the pin, closed to repair,
+because a buffer behind it would be held to the same slew limit. At L = 8
+port 1 of the delay-line and coefficient banks is unused, with csb1 tied high
+and all its address pins tied low. wmask0 is tied high, since every write is
+a whole word.
+
+The routed run read at most 0.0386 ns at ss_100C_1v60 on the 224 address pins
+(204 driven by chains and 20 tied). The pin load comes from the typical view,
+so this figure is an estimate. A pin is listed as a timing exception in
+the sign-off configuration only where a run shows that no cell meets the
+limit there, with the run's figure.
 
 Units
 -----
@@ -235,47 +262,55 @@ modules.
    * - Unit
      - Count
      - Contents
-     - Cells (estimate, all units)
+     - Cells in Synthesis 1 (all units)
    * - Input commutator
      - 1
      - two 32-sample staging buffers, smp handshake, slot write data
-     - 2,600
+     - 3,877
    * - Sequencer
      - 1
      - frame start, schedule counter, frame parity, newest address,
        coefficient set, lane control
-     - 400
+     - 249
    * - Delay-line bank
      - 8
      - macro wrapper, local address copy, read registers at the pins
-     - 800
+     - 832
    * - Coefficient bank
      - 4
-     - macro wrapper, local address copy, read registers at the pins
-     - 400
+     - macro wrapper, local address copy, read registers at the pins,
+       read-back register for the register port
+     - 572
    * - Filter lane
      - 16
-     - sample and tap transport, two 16x16 multipliers, two 40-bit
-       accumulators, round and saturate
-     - 48,000
+     - sample transport and Booth-encoded tap, two 16x16 multipliers, two
+       carry-save 40-bit accumulators, final add and saturate
+     - 40,656
    * - Stride permutation
      - 1
-     - two halves of 64 entries of 36-bit flops, read mux, odd-frame swap,
-       fft_tx handshake
-     - 7,500
+     - two halves of 64 entries of 36-bit flops, read mux and its output
+       register, odd-frame swap, fft_tx skid and handshake
+     - 8,095
    * - Reverse commutator
      - 1
-     - fft_rx input registers, reorder wrappers, output stage, chn handshake
-     - 700
+     - fft_rx input registers and two-entry buffer, reorder wrappers, output
+       register and four-entry skid, chn handshake
+     - 1,077
    * - Register block
      - 1
      - register port, control and status, coefficient window, crossings
-     - 1,200
+     - 408
+   * - Top level
+     - 1
+     - reset synchronizers
+     - 67
 
-This gives about 61,000 cells after synthesis and about 75,000 after clock
-tree and repair. The block was planned at about 88,000 placed cells and
-1.0 mm2 of cells, and the floorplan below keeps that area until the first
-synthesis count replaces it.
+Synthesis 1 gave 55,833 cells, 18,885 of them registers, with 0.69 mm2 of
+cell area. Placement 1 had 66,083 cells (0.89 mm2) with scan flops, repair
+and the SRAM address drivers, and the routed run about 78,000 cells
+(1.08 mm2). The block was planned at about 88,000 placed cells and 1.0 mm2 of
+cells, so the measured size is smaller, and the floorplan below works from the
+measured figures.
 
 Lane pipeline
 -------------
@@ -298,22 +333,42 @@ counts register loads from the sequencer's address register.
    * - 3
      - read register placed at the macro pins
    * - 4
-     - transport register at the lane
+     - transport register at the lane, with the tap already Booth-encoded
    * - 5
-     - multiply stage 1, partial products reduced to two rows
+     - multiply stage 1, partial products reduced to four rows
    * - 6
-     - multiply stage 2, carry-propagate add into the product register
-   * - 7
-     - accumulator, cleared on tap 0 of each branch
+     - accumulator, loaded with its start value on tap 0 of each branch
 
-Read address to accumulator update is 7 cycles against a limit of 8. One
-spare stage remains, for an extra transport or multiply stage if placed
-timing asks for one. An RTL assertion checks that each accumulator update
-follows the load of its read address by at most 8 cycles.
+Read address to accumulator update is 6 cycles against a limit of 8, so up to
+two stages can still be added if placed timing asks for them. An RTL
+assertion checks that each accumulator update follows the load of its read
+address by at most 8 cycles.
 
-Each accumulate-and-clear loop closes in one cycle. After tap 15 the branch
-value is rounded, saturated and registered, and it is carried to the
-permutation buffer with its entry number and half index.
+The tap is Booth-encoded (radix 4) ahead of the transport register. Multiply
+stage 1 reduces the eight partial products and their negate bits to four
+rows, and there is no product register. Each partial product keeps its
+inverted sign bit in place of a sign extension, so the rows of one product
+add up to the product plus 0x5555_0000.
+
+The accumulators are carry-save, two 40-bit rows each for I and for Q. Each
+cycle three full-adder levels reduce the two accumulator rows and the four
+product rows to two, so the loop closes in one cycle without a carry chain.
+On tap 0 the accumulator starts from a constant instead of its own rows. The
+constant is the rounding term 2^14 less 16 times 0x5555_0000, which takes
+back the offsets of the 16 products.
+
+After tap 15 three stages follow, each holding its value for 16 cycles until
+the next branch ends:
+
+- the first stage adds the two rows in 4-bit pieces and keeps each piece's
+  carry-out and, for each bit, whether the bits below it in the piece are all
+  one,
+- the second stage forms the carries between pieces and bits 39:15 of the sum,
+  so no chain is longer than four full adders,
+- the third stage saturates to 18 bits and registers the branch value with its
+  entry number and half index.
+
+The permutation buffer takes the value in the next cycle.
 
 Stride permutation and reverse commutator
 -----------------------------------------
@@ -323,17 +378,23 @@ The permutation buffer has two halves of 64 entries of 36 bits.
 - Entry k of a half is written only by lane k mod L, so the L write ports are
   clock-gated loads with no write mux.
 - A half is sent once it is complete. Pair i (0 to 31) is read through the
-  mux as v_i and v_(i+32), swapped when the half holds an odd frame.
-- The pair goes into output flops at the notch's south-facing edge behind a
-  two-entry skid, so fft_tx_ready steers only the skid and the port path
-  starts at a flop. fft_tx_last marks pair 31.
-- A half is free again once its pair 31 has entered the output stage.
+  mux as v_i and v_(i+32), swapped when the half holds an odd frame, into a
+  register on the mux output.
+- From that register the pair goes into output flops at the notch's
+  south-facing edge behind a two-entry skid, so fft_tx_ready steers only the
+  skid and the port path starts at a flop. fft_tx_last marks pair 31.
+- A half is free again once its pair 31 has entered the register on the mux
+  output. The next frame's first write to that half comes about 30 cycles
+  later, so a frame start never overwrites a pair that is still to be sent.
 
 The FFT returns pair c (0 to 31) as bins r and r + 32, where r is the 5-bit
 bit reversal of c. Bin r is written to reorder bank 0 and bin r + 32 to bank
 1, at word r of the half that the frame owns. Each bank is double-buffered
 by address, so one half fills while the other drains.
 
+- The fft_rx\_ inputs are captured by flops at the pins and fft_rx_ready
+  leaves a flop, so up to two pairs can arrive after the block stops taking
+  them. A two-entry buffer behind the input registers holds them.
 - The reverse commutator counts the pairs it takes and checks fft_rx_last
   against pair 31. A misaligned frame is dropped and never reaches the chn
   port, and the sticky bit RX_DROP is set. The interface specification,
@@ -341,6 +402,12 @@ by address, so one half fills while the other drains.
 - The channel output reads bank 0 and then bank 1 in natural order, one
   channel per cycle with chn_index. A frame's 64 channels take 64 of its 68
   cycles at L = 16.
+- A read takes three cycles to reach the read register at the bank. The chn\_
+  outputs leave an output register backed by a four-entry skid, and a read is
+  issued only while the output register, the skid and the reads in flight
+  hold fewer than five channels. With chn_ready high they hold four, so a
+  read is issued in every cycle. When chn_ready falls, the three reads in
+  flight and one more fill the skid.
 
 Flow control
 ------------
@@ -383,6 +450,12 @@ The core works from its own copy of CTRL, which crosses as one word.
 - The register reset is also synchronized into the core domain. It clears the
   core's copy of CTRL at once, so the core starts no new frame from the moment
   the register domain enters reset.
+- The register side takes the core to be in reset until it has seen the core
+  alive through a synchronizer, which a register reset also clears. A CTRL
+  write in the first two cycles after the register reset releases is
+  therefore acknowledged without waiting. Until a round brings the written
+  value the core's copy holds its reset value with ENABLE low, so no frame
+  starts on an older value.
 
 A core reset alone returns the core's copy to its reset value. The next round
 of the handshake loads it again, so an enabled block resumes without a new
@@ -390,13 +463,9 @@ write. A register reset alone clears the copy through the synchronized
 register reset, and the rounds that follow the release carry the default
 value.
 
-An earlier version sent a toggle through a synchronizer for each CTRL write.
-After an even number of writes the toggle matched the reset value on both
-sides, so a reset of one domain alone either left the core disabled while the
-register read enabled, or sent no edge at all and the core kept starting
-frames. The continuous handshake returns to a known state after a reset of
-either side, and the synchronized register reset covers the time while the
-register domain is in reset.
+The continuous rounds replace a toggle per CTRL write, which a reset of one
+domain alone could leave out of step with the other (the design review,
+finding R13).
 
 Coefficient accesses
 ~~~~~~~~~~~~~~~~~~~~
@@ -404,16 +473,33 @@ Coefficient accesses
 COEF_DATA accesses cross with their own four-phase request/acknowledge
 handshake.
 
+- The register side loads the held address, write flag and write data in a
+  state of its own, one clk_reg cycle after the access starts, and raises the
+  request in the next cycle once the acknowledge of the last access is low.
+  A register reset leaves that state at once, so the held fields never load
+  from the cleared COEF_ADDR while the core may still serve the request that
+  was open at the reset.
 - The held address, write data and read data have no reset.
 - A request is served only while its synchronized level is still high in the
   access cycle.
 - A new request waits until the synchronized acknowledge is low.
 - Registers that drive macro chip selects and write enables are reset through
   the synchronized reset, so a reset edge never lands inside a macro access.
+- At the grant the core copies the bank bits of the held address. Each
+  coefficient bank copies the word read for the register port into a
+  read-back register of its own four cycles after the grant, because the way
+  to the register block takes a whole cycle. The core takes the word of the
+  copied bank and raises its acknowledge five cycles after the grant.
+- The register port's input registers have no reset. A request that is held
+  through a register reset is taken in the first cycle after the synchronized
+  reset releases, so reg_ack can rise at the third clk_reg edge after
+  rst_reg_n rises.
 
 An access that is open at a reset of either domain is therefore done in full
 with the host's values or not done at all. After a core reset it is done once
-the core leaves reset.
+the core leaves reset. A register reset shorter than about 0.3 ns can still
+let the access that follows it be acknowledged early, which the design review
+lists as finding R14.
 
 Core state after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -487,14 +573,49 @@ Sizes
 The outline follows from the areas.
 
 - The macros take 14 x 479.78 x 397.5 um = 2.67 mm2.
-- The standard cells take an estimated 1.0 mm2.
-- At 55% the core must be (1.0 + 2.67) / 0.55 = 6.67 mm2.
+- Until RTL freeze the standard cells and taps are taken as the synthesized
+  cell area times 1.43. Scan flops, repair and taps give about 1.36 at
+  placement, and the clock tree with its repair adds about 5%. At freeze the
+  measured placed area replaces the estimate once, and the outline stays as
+  it is from then on.
+- At 55% the L-shaped core must hold the cells, taps and macros over 0.55.
+  For Placement 1 this was (1.00 + 2.67) / 0.55 = 6.68 mm2.
 - The L is W x H less the notch, 0.82 WH. With W = 1.3H this is 1.066 H^2,
-  so H = 2,502 um and W = 3,252 um. We use 3,250 x 2,500 um.
-- The notch is 0.4W x 0.45H = 1,300 x 1,125 um, from x 1,950 to 3,250 and
-  from y 1,375 to 2,500.
-- The L-shaped core is then 3,250 x 2,500 - 1,300 x 1,125 = 6.66 mm2, which
-  gives 55.1% utilization.
+  so H = 2,503 um without margins.
+- The core is inset from the die by 30 sites (13.8 um) across and 5 rows
+  (13.6 um) up and down on every edge, the notch edges too. Height and notch
+  corner are rounded up to whole rows (2.72 um) and width to whole sites
+  (0.46 um).
+
+Placement 1 used a die of 3,295.90 x 2,535.04 um (aspect 1.300), with the
+notch from x 1,977.54 to 3,295.90 and from y 1,395.36 to 2,535.04. Its
+L-shaped core is about 6.69 mm2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cells
+     - Cell area
+     - Utilization
+   * - Synthesis 1
+     - 55,833
+     - 0.69 mm2
+     -
+   * - Placement 1
+     - 66,083
+     - 0.89 mm2
+     - 54%
+   * - Routed run
+     - about 78,000
+     - 1.08 mm2
+     - 57%
+
+Utilization counts cells, taps and macros over the L-shaped core. The routed
+run used an outline derived by the same rules from a slightly smaller
+netlist, with a core of 6.66 mm2. Its repair added more than the factor 1.43
+allows for, which is why it stands above 55%. The floorplan check holds the
+placed utilization within 3 points of 55%.
 
 A rectangle with the notch closed would cover the FFT engine's site in the
 hand-off views and give 45% utilization, so it is no fallback. The die is
@@ -514,17 +635,17 @@ Regions
      - Contents
    * - West column
      - 0 to about 1,600
-     - 0 to 2,500
+     - 0 to 2,535
      - four quad rows of three macros, five bands of lanes, input commutator
        and register block in the south band
    * - Corridor
-     - about 1,600 to 1,950
-     - 0 to 2,500
+     - about 1,600 to 1,978
+     - 0 to 2,535
      - lane outputs toward the permutation buffer, channel data toward the
        south edge, FFT return input registers
    * - South-east arm
-     - 1,950 to 3,250
-     - 0 to 1,375
+     - 1,978 to 3,296
+     - 0 to 1,395
      - permutation buffer, reorder banks, channel output stage
 
 The filter is built as four quads. Quad c holds delay-line banks 7 - 2c and
@@ -540,8 +661,9 @@ West column
   about 1,600 um so that the east macro's side pins also have room before the
   corridor.
 - Bands of about 180 um separate the rows, with one more band at each of the
-  south and north edges, so 4 x 397.5 + 5 x 182 = 2,500 um. No macro row touches the
-  south or north edge, because both long edges carry pins.
+  south and north edges, so 4 x 397.5 + 5 x 183.6 = 2,508 um fills the core
+  height of Placement 1. No macro row touches the south or north edge,
+  because both long edges carry pins.
 - Orientations are R0, MX, MY and R180 only, never rotated, since the
   long-edge pins are on met4. In a row the macros alternate R0 and MY (or MX
   and R180), so that facing side-pin groups share one channel.
