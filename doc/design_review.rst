@@ -52,9 +52,12 @@ The plan now describes the design as built.
   address pin under the 0.04 ns slew limit, at 0.0386 ns at worst (an
   estimate, since the pin load comes from the typical view).
 
-R14 was then confirmed by a directed simulation of the RTL. The bench cannot
-reach it yet, because its register reset sweep lowers reg_req with the reset
-and holds the reset for more than a clk_reg cycle.
+R14 was then confirmed by a directed simulation of the RTL, and the bench's
+reset_sweep run now holds reg_req through register resets of 0.05 ns to a
+whole clk_reg cycle. That case failed on the RTL before the fix, for resets of
+0.05 and 0.15 ns, and passes on the fixed RTL. A first fix that only reset the
+register side's acknowledge synchronizer to busy did not cure it, since the
+late acknowledge arrived after the synchronizer had left reset.
 
 The Status column says whether each covering test or run has been run.
 
@@ -215,9 +218,11 @@ The Status column says whether each covering test or run has been run.
        acknowledged before the core does it. Only a reset shorter than about
        0.3 ns can do this.
      - low
-     - Not fixed yet. The register side should take the acknowledge only
-       after it has seen it low with its own request high.
-     - the bench run resets, with a directed case added (register reset
-       under 0.3 ns just before a clk_reg edge, reg_req held, one clk_core
-       cycle before a frame's first free cycle)
-     - not run yet
+     - The core side of the coefficient access (request synchronizer,
+       grant delay, busy and acknowledge) is cleared by a reset of either
+       domain, through the core's synchronizer of the register reset, so a
+       request dropped in a register reset is never acknowledged into the
+       access that follows.
+     - the bench run reset_sweep, directed case with reg_req held through
+       register resets of 0.05, 0.15, 0.3 and 1 ns and a clk_reg cycle
+     - failed before the fix, passes after it

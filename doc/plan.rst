@@ -497,9 +497,11 @@ handshake.
 
 An access that is open at a reset of either domain is therefore done in full
 with the host's values or not done at all. After a core reset it is done once
-the core leaves reset. A register reset shorter than about 0.3 ns can still
-let the access that follows it be acknowledged early, which the design review
-lists as finding R14.
+the core leaves reset. The core side of the access (its request
+synchronizer, grant delay and acknowledge) is cleared by a reset of either
+domain, so a request that a register reset dropped is never acknowledged into
+the access that follows it, however short the reset (finding R14 of the design
+review).
 
 Core state after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

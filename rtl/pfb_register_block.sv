@@ -261,9 +261,11 @@ module pfb_register_block (
   logic       access_busy;
   logic [3:0] grant_delay;
 
+  // The core side of an access is cleared by a reset of either domain, so that a request that the
+  // register side dropped in a reset is never acknowledged late into the access that follows it.
   pfb_synchronizer u_access_request_sync (
     .clk      (clk_core),
-    .reset_n  (core_reset_n),
+    .reset_n  (control_reset_n),
     .data_in  (access_request),
     .data_out (access_request_sync)
   );
@@ -273,11 +275,17 @@ module pfb_register_block (
   always_ff @(posedge clk_core or negedge core_reset_n) begin
     if (!core_reset_n) begin
       core_alive <= 1'b0;
+    end else begin
+      core_alive <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge control_reset_n) begin
+    if (!control_reset_n) begin
       access_busy <= 1'b0;
       access_ack <= 1'b0;
       grant_delay <= 4'd0;
     end else begin
-      core_alive <= 1'b1;
       grant_delay <= {grant_delay[2:0], access_grant};
       if (access_grant) begin
         access_busy <= 1'b1;

@@ -104,6 +104,7 @@ module impatiens_pfb_tb #(
   real core_period;
   real reg_period;
   real reg_phase;
+  real reg_stretch;                     // added to the next low phase of clk_reg
   int errors;
   bit check_data;
   bit resets_acted;
@@ -272,6 +273,7 @@ module impatiens_pfb_tb #(
     void'($value$plusargs("period_ns=%f", core_period));
     reg_period = 25.0;
     reg_phase = 1.3 + 2.17 * (seed % 11);
+    reg_stretch = 0.0;
     void'($urandom(seed));
     errors = 0;
     check_data = 1;
@@ -304,8 +306,11 @@ module impatiens_pfb_tb #(
       begin
         #(reg_phase);
         forever begin
+          #(reg_period / 2.0 + reg_stretch);
+          reg_stretch = 0.0;
+          clk_reg = 1'b1;
           #(reg_period / 2.0);
-          clk_reg = ~clk_reg;
+          clk_reg = 1'b0;
         end
       end
       begin
@@ -1739,12 +1744,181 @@ module impatiens_pfb_tb #(
     ctrl_write(CTRL_ENABLE);
   endtask
 
+  // Reads every word that an interrupted write may have changed
+  task automatic settle_words();
+    int unsettled [$];
+    foreach (coef_alternative[word])
+      unsettled.push_back(word);
+    foreach (unsettled[index])
+      coef_read_range(unsettled[index], 1);
+    if (coef_alternative.size() != 0)
+      fail($sformatf("%0d words left unresolved", coef_alternative.size()));
+  endtask
+
+  // REGISTER RESETS UNDER A HELD REQUEST
+  // A COEF_DATA access to a word of set 0 waits through the compute cycles of
+  // a lone frame, and reg_req stays high through a register reset placed near
+  // their end. The host's access is then taken again at COEF_ADDR 0. The reset
+  // ends 0.1 ns before a rising edge of clk_reg, which a stretched low phase
+  // puts there. The frame runs on set 1, so that no word written here changes
+  // under a frame in flight.
+  task automatic held_request_reset(bit write, real width, int cycle, real phase, int word, output bit done);
+    string label;
+    longint frame;
+    real reset_time;
+    real edge_time;
+    real start;
+    real acknowledge;
+    logic [31:0] value;
+    logic [31:0] held_value;
+    logic [31:0] data;
+    bit acknowledged;
+    done = 0;
+    if (write)
+      label = "write";
+    else
+      label = "read";
+    label = $sformatf("COEF_DATA %s of word %0d, register reset of %0.2f ns %0d cycles + %0.2f ns after the frame time", label,
+                      word, width, cycle, phase);
+    reg_write_word(ADDR_COEF_ADDR, 32'(word));
+    held_value = coef_mirror[word];
+    do
+      value = $urandom;
+    while (value === held_value || value === coef_mirror[0]);
+
+    // one frame, and the access while it computes
+    frame = model.accepted / FRAME_SAMPLES;
+    feed(FRAME_SAMPLES);
+    wait_samples(FRAME_SAMPLES * (frame + 1), 1000, label);
+    if (!frame_last_time.exists(frame))
+      return;
+    reset_time = frame_last_time[frame] + (FRAME_CYCLES + cycle) * core_period + phase;
+    edge_time = reset_time + width + 0.1;
+    @(negedge clk_reg);
+    reg_req <= 1'b1;
+    reg_write <= write;
+    reg_addr <= ADDR_COEF_DATA;
+    reg_wdata <= write ? value : $urandom;
+    start = $realtime;
+    acknowledged = 0;
+    fork
+      begin
+        // the second rising edge from here moves to edge_time
+        @(posedge clk_reg);
+        while (edge_time - $realtime >= 3.0 * reg_period)
+          @(posedge clk_reg);
+        if (edge_time - $realtime < 2.0 * reg_period)
+          fail($sformatf("%s: no clk_reg edge can be placed %0.2f ns on", label, edge_time - $realtime));
+        else
+          reg_stretch = edge_time - $realtime - 2.0 * reg_period;
+        #(reset_time - $realtime);
+        rst_reg_n <= 1'b0;
+        register_reset_asserted();
+        #(width);
+        rst_reg_n <= 1'b1;
+        reg_in_reset = 0;
+        reg_release_time = $realtime;
+      end
+      while (!acknowledged && $realtime - start < 60000.0) begin
+        @(negedge clk_reg);
+        if (reg_ack === 1'b1) begin
+          data = reg_rdata;
+          acknowledge = $realtime - reg_period / 2.0;
+          acknowledged = 1;
+        end
+      end
+    join
+    if (!acknowledged) begin
+      fail($sformatf("%s: no reg_ack %0.1f ns after reg_req", label, $realtime - start));
+      reg_req <= 1'b0;
+      return;
+    end
+    @(posedge clk_reg);
+    @(negedge clk_reg);
+    reg_req <= 1'b0;
+    if (reg_ack === 1'b1)
+      fail("reg_ack high for more than one cycle");
+    register_accesses++;
+    if (acknowledge < reset_time)
+      fail($sformatf("%s: acknowledged before the reset, so the reset met no waiting access", label));
+    if (acknowledge - (reg_release_time + 3.0 * reg_period) > coef_bound_ns() + 0.01)
+      fail($sformatf("%s: reg_ack %0.1f ns after the reset, bound %0.1f ns", label, acknowledge - reg_release_time,
+                     3.0 * reg_period + coef_bound_ns()));
+
+    // the access taken again is at word 0
+    coef_addr_register = 10'd1;
+    if (!write) begin
+      read_data_known = 1;
+      last_read_data = data;
+      if (data !== coef_mirror[0])
+        fail($sformatf("%s: the read taken again after the reset returned %h, word 0 holds %h and word %0d %h", label, data,
+                       coef_mirror[0], word, held_value));
+    end
+    reg_expect(ADDR_COEF_ADDR, 32'h1, $sformatf("%s: COEF_ADDR", label));
+
+    // An acknowledged write must be in the memory, and the interrupted one
+    // either done in full or not at all.
+    if (write) begin
+      coef_mirror[0] = value;
+      model.load_word(0, 0, value);
+      reg_write_word(ADDR_COEF_ADDR, 32'h0);
+      reg_read_word(ADDR_COEF_DATA, data);
+      if (data !== value)
+        fail($sformatf("%s: word 0 reads %h after the write taken again was acknowledged, expected %h", label, data, value));
+      reg_write_word(ADDR_COEF_ADDR, 32'(word));
+      reg_read_word(ADDR_COEF_DATA, data);
+      coef_addr_register = 10'(word + 1);
+      done = (data === value);
+      if (done) begin
+        coef_mirror[word] = value;
+        model.load_word(0, word, value);
+      end
+      else if (data !== held_value)
+        fail($sformatf("%s: word %0d reads %h, neither its old value %h nor the written %h", label, word, data, held_value,
+                       value));
+    end
+    ctrl_write(CTRL_ENABLE | CTRL_SET);
+    wait_quiet(3000, label);
+  endtask
+
+  // A frame starts a few cycles after its last sample is accepted, so its
+  // compute cycles end a few cycles after one frame time from then. The
+  // resets are placed from one cycle before to three cycles after that frame
+  // time, just after a clk_core edge and half a cycle later. An interrupted
+  // write that is done in some places and not in others shows that they
+  // straddle the first free cycle.
+  task automatic held_request_sweep();
+    real widths [5];
+    real phases [2];
+    int word;
+    int writes;
+    int done_writes;
+    bit done;
+    widths = '{0.05, 0.15, 0.3, 1.0, reg_period};
+    phases = '{0.04, 0.5 * core_period};
+    set_traffic(SOURCE_FULL, STYLE_RANDOM, READY_HIGH, 100);
+    ctrl_write(CTRL_ENABLE | CTRL_SET);
+    word = 5;
+    writes = 0;
+    done_writes = 0;
+    foreach (widths[w])
+      for (int cycle = -1; cycle <= 3; cycle++)
+        foreach (phases[p])
+          for (int write = 0; write < 2; write++) begin
+            held_request_reset(write, widths[w], cycle, phases[p], word, done);
+            writes += write;
+            done_writes += int'(done);
+            word = 5 + (word + 32) % 500;
+          end
+    $display("held request resets: %0d accesses, %0d of the %0d interrupted writes done", 2 * writes, done_writes, writes);
+    ctrl_write(CTRL_ENABLE);
+  endtask
+
   task automatic run_reset_sweep();
     real step;
     real short_pulse;
     int points;
     int word;
-    int unsettled [$];
     bring_up();
     make_random_coefficients(0);
     make_random_coefficients(1);
@@ -1782,12 +1956,7 @@ module impatiens_pfb_tb #(
     end
 
     // settle the words that an interrupted write may have changed
-    foreach (coef_alternative[word])
-      unsettled.push_back(word);
-    foreach (unsettled[index])
-      coef_read_range(unsettled[index], 1);
-    if (coef_alternative.size() != 0)
-      fail($sformatf("%0d words left unresolved", coef_alternative.size()));
+    settle_words();
 
     // register reset over writes to set 1 while frames run on set 0, where
     // an access can wait for the whole compute phase of a frame
@@ -1802,6 +1971,10 @@ module impatiens_pfb_tb #(
     end
     finish_partial_frame();
     wait_quiet(4000, "traffic during the sweep");
+
+    // COEF_DATA accesses held through short register resets
+    settle_words();
+    held_request_sweep();
 
     // every word again, then traffic on what was read
     coef_read_range(0, 1024);
