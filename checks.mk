@@ -1,0 +1,54 @@
+# CHECKS FOR CI AND SIGN-OFF
+# Included by the Makefile after the flow and tool settings.
+
+SIGNOFF_CONFIG = signoff/impatiens_pfb.toml
+CHECK_DIR = build/checks
+LAST_STAGE ?= 5_route
+LAST_ODB ?= $(RESULTS)/5_route.odb
+ROUTED ?= 1
+ROUTER_REPORT ?= $(FLOW_DIR)/reports/sky130hd/impatiens_pfb/base/5_route_drc.rpt
+
+SLOW_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+FAST_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+
+.PHONY: function early stage_checks stage_checks_bad ci signoff
+
+# FUNCTION: lock, design, bench and mutants by the sign-off command
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+# CONSTRAINTS AND TAPS ON THE LAST PLACED STAGE
+early: $(STAMPS)/3_5_place_dp.sha256
+	signoff run $(SIGNOFF_CONFIG) --early $(DEFS)/3_5_place_dp.def --out build/signoff/early
+
+# THE LAST STAGE AGAINST THE PENDING LIST
+stage_checks: route
+	mkdir -p $(CHECK_DIR)
+	CHECK_STAGE=$(LAST_STAGE) CHECK_CORNER=slow CHECK_LIBS="$(SLOW_LIBS)" CHECK_ODB=$(LAST_ODB) \
+	  CHECK_SDC=constraints/impatiens_pfb_func.sdc CHECK_SUMMARY=$(CHECK_DIR)/stage_slow.txt \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd $(STAGE_CHECK_COMMAND) > $(CHECK_DIR)/stage_slow.log 2>&1
+	CHECK_STAGE=$(LAST_STAGE) CHECK_CORNER=fast CHECK_LIBS="$(FAST_LIBS)" CHECK_ODB=$(LAST_ODB) \
+	  CHECK_SDC=constraints/impatiens_pfb_func.sdc CHECK_SUMMARY=$(CHECK_DIR)/stage_fast.txt \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd $(STAGE_CHECK_COMMAND) > $(CHECK_DIR)/stage_fast.log 2>&1
+	python3 scripts/check_stage.py --pending signoff/pending $(if $(ROUTED),--routed --drc-report $(ROUTER_REPORT)) \
+	  $(CHECK_DIR)/stage_slow.txt $(CHECK_DIR)/stage_fast.txt
+
+# The gate must reject a stage with unlisted negative slack.
+stage_checks_bad:
+	@if python3 scripts/check_stage.py --pending tests/cases/pending_empty tests/cases/stage_summary_bad.txt; then \
+	  echo "check_stage passed a stage that it must reject"; exit 1; \
+	else \
+	  echo "check_stage rejected the bad stage, as it must"; \
+	fi
+
+# CI: everything that runs on every landing
+ci: function bench-l8 bench-xcheck bench-xcheck-fault synth place early check_floorplan check_floorplan_bad \
+  route stage_checks stage_checks_bad equivalence_synth equivalence_layout equivalence_bad \
+  scan_shift_sim scan_shift_sim_bad
+
+# SIGN-OFF: the whole level from the RTL to GDS, the sign-off command, and the
+# project's own checks of what the command does not measure
+signoff: final views pin_order ci
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/impatiens_pfb
