@@ -15,9 +15,15 @@ SYNTH_COMMAND = SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) PFB_LANES=$(LANE
 
 # LAYOUT
 
+# The router cures antenna faults at the end of its own run with metal bridges
+# alone (-bridge_antennas): its other cures, gates with an open output and
+# repeaters, load long nets after timing repair.
 ORFS_COMMAND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_DIR)) \
-  OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS)
+  OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) \
+  DETAILED_ROUTE_ARGS="-droute_end_iter 64 -verbose 1 -bridge_antennas" \
+  ROUTED_REPAIR_TCL=$(abspath tools/routed_repair.tcl) \
+  ROUTED_RC_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
 WRITE_DEF_COMMAND = $(LAYOUT) -threads $(THREADS) -exit flow/write_def.tcl
 
@@ -25,6 +31,21 @@ WRITE_DEF_COMMAND = $(LAYOUT) -threads $(THREADS) -exit flow/write_def.tcl
 
 REPORT_COMMAND = $(LAYOUT) -threads $(THREADS) -exit flow/report_place.tcl
 STAGE_REPORT_COMMAND = $(LAYOUT) -threads $(THREADS) -exit flow/report_stage.tcl
+
+# Excerpts of the layout tool's logs: run time of each stage, global-route
+# overflow, diodes, and the router's violations and antenna checks.
+FLOW_LOGS = $(FLOW_DIR)/logs/sky130hd/impatiens_pfb/base
+ROUTE_EXCERPT_COMMAND = ( for step in 3_3_place_gp 4_1_cts 5_1_grt 5_2_route 5_3_fillcell; do \
+    echo "$$step $$(grep -h 'Elapsed time' $(FLOW_LOGS)/$$step.log)"; done; \
+  grep -h -E '^Total |GRT-9011|GRT-1288|GRT-0012|GRT-0015' $(FLOW_LOGS)/5_1_grt.log; \
+  grep -h -E 'Number of violations|DRT-9910|DRT-9950|ANT-000[12]' $(FLOW_LOGS)/5_2_route.log | tail -6 )
+
+VIEW_COMMAND = $(LAYOUT) -threads $(THREADS) -exit flow/views.tcl
+PIN_ORDER_COMMAND = $(LAYOUT) -threads $(THREADS) -exit flow/pin_order.tcl
+
+# The GDS is merged by KLayout in the flow's own step; its pin shapes are then
+# copied to the drawing datatype by KLayout's Python module.
+GDS_PIN_COMMAND = $(PYTHON_EXE) scripts/gds_pins.py
 
 PICTURE_COMMAND = QT_QPA_PLATFORM=offscreen $(VIEWER) -threads $(THREADS) -exit flow/picture.tcl
 CHECK_COMMAND = python3 scripts/check_floorplan.py
@@ -37,3 +58,11 @@ SIM_RUN = poppy sim --threads $(SIM_THREADS) --timescale 1ns/1ps --top $(1) $(ad
 # STAGE CHECKS
 
 STAGE_CHECK_COMMAND = $(LAYOUT) -threads $(THREADS) -exit flow/stage_checks.tcl
+
+# TOOLS PRESENT
+
+TOOL_COMMANDS = signoff gatesyn laypnr poppy eqcheck openroad verilator yosys klayout
+
+.PHONY: tools_present
+tools_present:
+	@for tool in $(TOOL_COMMANDS); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
