@@ -14,11 +14,15 @@ DEFS = $(FLOW_DIR)/def
 STAMPS = $(FLOW_DIR)/stamps
 NETLIST = $(SYNTH_DIR)/impatiens_pfb.v
 
-COMMON_SETTINGS = flow/config.mk
+COMMON_SETTINGS = flow/config.mk $(SRAM_LEF)
 FLOORPLAN_SETTINGS = $(COMMON_SETTINGS) flow/floorplan.mk flow/geometry.tcl
-PLACE_SETTINGS = $(COMMON_SETTINGS) flow/place.mk
+PLACE_SETTINGS = $(COMMON_SETTINGS) flow/place.mk flow/tie_padding.tcl
+CTS_SETTINGS = $(COMMON_SETTINGS) $(FLOW_SDC_FILES) flow/cts.mk flow/pre_cts.tcl flow/tie_padding.tcl \
+  flow/clock_tree.tcl flow/fanout_trees.tcl flow/geometry.tcl flow/cts.tcl
+ROUTE_SETTINGS = $(COMMON_SETTINGS) flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl \
+  flow/post_detail_route.tcl flow/tie_padding.tcl tools/routed_repair.tcl
 
-.PHONY: all synth floorplan place picture check_floorplan check_floorplan_bad FORCE
+.PHONY: all synth floorplan place cts route final views pin_order picture check_floorplan check_floorplan_bad FORCE
 
 all: place picture check_floorplan
 
@@ -53,6 +57,18 @@ SYNTH_STEP = test -n "$(RTL_FILES)" && mkdir -p $(SYNTH_DIR) && $(SYNTH_COMMAND)
 $(STAMPS)/synth.sha256: FORCE
 	$(call if_changed,synth,$(RTL_FILES) $(FLOW_SDC_FILES) tools/synth.tcl,$(SYNTH_STEP))
 
+# SRAM LEF
+
+# A run-time copy of the SRAM's LEF with a gate area on every input pin, so
+# that the antenna check sees the nets into the macro.
+SRAM_LEF = $(FLOW_DIR)/kit/sky130_sram_1kbyte_1rw1r_32x256_8_antenna.lef
+SRAM_LEF_SOURCE = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+
+$(SRAM_LEF): $(SRAM_LEF_SOURCE)
+	mkdir -p $(dir $@)
+	sed 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
+	test "$$(grep -c ANTENNAGATEAREA $@)" -eq "$$(grep -c 'DIRECTION INPUT' $<)"
+
 # FLOORPLAN
 
 floorplan: $(STAMPS)/2_4_floorplan_pdn.sha256
@@ -63,7 +79,7 @@ NETLIST_STEP = mkdir -p $(RESULTS) && cp $(NETLIST) $(RESULTS)/1_2_yosys.v \
   && echo "source $(abspath $(FLOW_SDC))" > $(RESULTS)/1_2_yosys.sdc \
   && $(ORFS_COMMAND) do-1_synth
 
-$(STAMPS)/1_synth.sha256: $(STAMPS)/synth.sha256 FORCE
+$(STAMPS)/1_synth.sha256: $(STAMPS)/synth.sha256 $(SRAM_LEF) FORCE
 	$(call if_changed,1_synth,$(NETLIST) $(FLOW_SDC_FILES) $(COMMON_SETTINGS),$(NETLIST_STEP))
 
 $(STAMPS)/2_1_floorplan.sha256: $(STAMPS)/1_synth.sha256 FORCE
@@ -89,7 +105,7 @@ $(STAMPS)/3_2_place_iop.sha256: $(STAMPS)/3_1_place_gp_skip_io.sha256 FORCE
 	$(call if_changed,3_2_place_iop,$(RESULTS)/3_1_place_gp_skip_io.odb $(PLACE_SETTINGS),$(call flow_step,3_2_place_iop))
 
 $(STAMPS)/3_3_place_gp.sha256: $(STAMPS)/3_2_place_iop.sha256 FORCE
-	$(call if_changed,3_3_place_gp,$(RESULTS)/3_2_place_iop.odb $(PLACE_SETTINGS) flow/scan_stitch.tcl,$(call flow_step,3_3_place_gp))
+	$(call if_changed,3_3_place_gp,$(RESULTS)/3_2_place_iop.odb $(PLACE_SETTINGS) flow/post_global_place.tcl flow/port_buffers.tcl flow/reset_synchronizers.tcl flow/scan_stitch.tcl,$(call flow_step,3_3_place_gp))
 
 $(STAMPS)/3_4_place_resized.sha256: $(STAMPS)/3_3_place_gp.sha256 FORCE
 	$(call if_changed,3_4_place_resized,$(RESULTS)/3_3_place_gp.odb $(PLACE_SETTINGS),$(call flow_step,3_4_place_resized))
@@ -107,13 +123,138 @@ REPORT_STEP = mkdir -p $(REPORTS) && REPORT_ODB=$(RESULTS)/3_place.odb REPORT_DI
 $(STAMPS)/place_report.sha256: $(STAMPS)/3_5_place_dp.sha256 FORCE
 	$(call if_changed,place_report,$(RESULTS)/3_place.odb $(REPORT_SDC_FILES) flow/report_place.tcl,$(REPORT_STEP))
 
+# STAGE REPORTS
+
+# From the clock tree on, each stage is timed in the functional mode at the
+# slow and fast corners, and at the typical corner for the clock pin slew,
+# one corner a session. Parasitics are extracted with the kit's rules for
+# the corner once the design is routed in detail.
+CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+CORNER_LIB_slow = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib
+CORNER_LIB_typical = $(CELL_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib
+CORNER_LIB_fast = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+CORNER_RC_slow = $(RC_RULES).max.calibre
+CORNER_RC_typical = $(RC_RULES).nom.calibre
+CORNER_RC_fast = $(RC_RULES).min.calibre
+
+report_corner = REPORT_STAGE=$(1) REPORT_CORNER=$(4) REPORT_ODB=$(2) REPORT_PARASITICS=$(3) REPORT_DIR=$(REPORTS) \
+  REPORT_LIBS="$(CORNER_LIB_$(4)) $(SRAM_LIB)" REPORT_RC_RULES=$(CORNER_RC_$(4)) \
+  REPORT_SDC=$(firstword $(REPORT_SDC_FILES)) PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+  $(STAGE_REPORT_COMMAND) > $(REPORTS)/$(1)_$(4).log 2>&1
+
+stage_report = mkdir -p $(REPORTS) && $(call report_corner,$(1),$(2),$(3),slow) \
+  && $(call report_corner,$(1),$(2),$(3),fast) && $(call report_corner,$(1),$(2),$(3),typical) \
+  && cat $(REPORTS)/$(1)_slow.rpt $(REPORTS)/$(1)_fast.rpt $(REPORTS)/$(1)_typical.rpt
+
+STAGE_REPORT_INPUTS = $(REPORT_SDC_FILES) flow/report_stage.tcl flow/geometry.tcl
+
+# CLOCK TREE
+
+cts: $(STAMPS)/cts_report.sha256
+
+$(STAMPS)/cts_report.sha256: $(STAMPS)/4_1_cts.sha256 FORCE
+	$(call if_changed,cts_report,$(RESULTS)/4_cts.odb $(STAGE_REPORT_INPUTS),$(call stage_report,cts,$(RESULTS)/4_cts.odb,placement))
+
+$(STAMPS)/4_1_cts.sha256: $(STAMPS)/3_5_place_dp.sha256 FORCE
+	$(call if_changed,4_1_cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(CTS_SETTINGS),$(call flow_step,4_1_cts,do-4_cts))
+
+# ROUTING
+
+route: $(STAMPS)/route_report.sha256
+
+$(STAMPS)/5_1_grt.sha256: $(STAMPS)/4_1_cts.sha256 FORCE
+	$(call if_changed,5_1_grt,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(ROUTE_SETTINGS),$(call flow_step,5_1_grt))
+
+$(STAMPS)/5_2_route.sha256: $(STAMPS)/5_1_grt.sha256 FORCE
+	$(call if_changed,5_2_route,$(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(ROUTE_SETTINGS),$(call flow_step,5_2_route))
+
+$(STAMPS)/5_3_fillcell.sha256: $(STAMPS)/5_2_route.sha256 FORCE
+	$(call if_changed,5_3_fillcell,$(RESULTS)/5_2_route.odb $(ROUTE_SETTINGS),$(call flow_step,5_3_fillcell,do-5_route do-5_route.sdc))
+
+ROUTE_REPORT = mkdir -p $(REPORTS) && $(ROUTE_EXCERPT_COMMAND) > $(REPORTS)/route_excerpt.rpt \
+  && cat $(REPORTS)/route_excerpt.rpt && $(call stage_report,route,$(RESULTS)/5_route.odb,extracted)
+
+$(STAMPS)/route_report.sha256: $(STAMPS)/5_3_fillcell.sha256 FORCE
+	$(call if_changed,route_report,$(RESULTS)/5_route.odb $(STAGE_REPORT_INPUTS),$(ROUTE_REPORT))
+
+# FINAL DATABASE, DEF AND GDS
+
+# The final database is written by the flow's last step. Sign-off reads the
+# DEF written from it and the GDS streamed from it, whose pin shapes are also
+# copied to the drawing datatype.
+FINAL_DIR = $(FLOW_DIR)/final
+FINAL_DEF = $(FINAL_DIR)/impatiens_pfb.def
+FINAL_GDS = $(FINAL_DIR)/impatiens_pfb.gds
+
+final: $(STAMPS)/final_gds.sha256
+
+FINAL_STEP = $(ORFS_COMMAND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && mkdir -p $(FINAL_DIR) $(DEFS) \
+  && STAGE_ODB=$(RESULTS)/6_final.odb STAGE_DEF=$(FINAL_DEF) $(WRITE_DEF_COMMAND) > /dev/null \
+  && cp $(FINAL_DEF) $(DEFS)/6_final.def
+
+$(STAMPS)/6_report.sha256: $(STAMPS)/5_3_fillcell.sha256 FORCE
+	$(call if_changed,6_report,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(COMMON_SETTINGS),$(FINAL_STEP))
+
+GDS_STEP = $(ORFS_COMMAND) do-gds && $(GDS_PIN_COMMAND) --top impatiens_pfb $(RESULTS)/6_final.gds $(FINAL_GDS)
+
+$(STAMPS)/final_gds.sha256: $(STAMPS)/6_report.sha256 FORCE
+	$(call if_changed,final_gds,$(RESULTS)/6_final.odb $(RESULTS)/6_final.def scripts/gds_pins.py,$(GDS_STEP))
+
+# HAND-OFF VIEWS
+
+VIEWS_DIR = $(FLOW_DIR)/views
+VIEW_SDC_COPY = $(VIEWS_DIR)/sdc_without_drivers
+MODE_SDC_FILES = constraints/impatiens_pfb_func.sdc constraints/impatiens_pfb_scan_shift.sdc
+
+view_common = VIEW_DIR=$(VIEWS_DIR) VIEW_ODB=$(RESULTS)/6_final.odb PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd
+
+view_plain = $(view_common) VIEW_KIND=$(1) VIEW_LIBS="$(CORNER_LIB_slow) $(SRAM_LIB)" \
+  $(VIEW_COMMAND) > $(VIEWS_DIR)/$(1).log 2>&1
+
+view_sdc = $(view_common) VIEW_KIND=sdc VIEW_MODE=$(1) VIEW_SDC_DIR=constraints \
+  VIEW_LIBS="$(CORNER_LIB_slow) $(SRAM_LIB)" $(VIEW_COMMAND) > $(VIEWS_DIR)/sdc_$(1).log 2>&1
+
+view_timing = $(view_common) VIEW_KIND=timing VIEW_CORNER=$(1) VIEW_SDC_DIR=$(VIEW_SDC_COPY) \
+  VIEW_LIBS="$(CORNER_LIB_$(1)) $(SRAM_LIB)" VIEW_RC_RULES=$(CORNER_RC_$(1)) \
+  $(VIEW_COMMAND) > $(VIEWS_DIR)/timing_$(1).log 2>&1
+
+VIEWS_STEP = mkdir -p $(VIEW_SDC_COPY) \
+  && for file in $(REPORT_SDC_FILES) constraints/impatiens_pfb_scan_shift.sdc; do \
+       sed '/set_driving_cell/d' $$file > $(VIEW_SDC_COPY)/$$(basename $$file); done \
+  && $(call view_plain,lef) && python3 scripts/lef_outline.py --def $(FINAL_DEF) \
+       $(VIEWS_DIR)/impatiens_pfb_abstract.lef $(VIEWS_DIR)/impatiens_pfb.lef \
+  && $(call view_plain,netlist) \
+  && $(call view_sdc,func) && $(call view_sdc,scan_shift) \
+  && $(call view_timing,slow) && $(call view_timing,typical) && $(call view_timing,fast) \
+  && ls -l $(VIEWS_DIR)
+
+views: $(STAMPS)/views.sha256
+
+$(STAMPS)/views.sha256: $(STAMPS)/6_report.sha256 FORCE
+	$(call if_changed,views,$(RESULTS)/6_final.odb $(FINAL_DEF) $(REPORT_SDC_FILES) $(MODE_SDC_FILES) flow/views.tcl \
+	  scripts/lef_outline.py,$(VIEWS_STEP))
+
+# PIN ORDER
+
+# The order of the pins along each edge, for the FFT's owner (the notch's two
+# edges) and for the top's owner (the west and south edges).
+pin_order: $(STAMPS)/pin_order.sha256
+
+PIN_ORDER_STEP = mkdir -p $(VIEWS_DIR) && PIN_ORDER_ODB=$(RESULTS)/6_final.odb PIN_ORDER_DIR=$(VIEWS_DIR) \
+  $(PIN_ORDER_COMMAND) > $(VIEWS_DIR)/pin_order.log 2>&1 && cat $(VIEWS_DIR)/pin_order.log
+
+$(STAMPS)/pin_order.sha256: $(STAMPS)/6_report.sha256 FORCE
+	$(call if_changed,pin_order,$(RESULTS)/6_final.odb flow/pin_order.tcl flow/geometry.tcl,$(PIN_ORDER_STEP))
+
 # PICTURE AND CHECKS
 
 picture: $(FLOW_DIR)/place.png
 
 LEF_FILES = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
   $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
-  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+  $(SRAM_LEF_SOURCE)
 
 $(FLOW_DIR)/place.png: $(STAMPS)/3_5_place_dp.sha256
 	mkdir -p $(REPORTS) && PICTURE_LEFS="$(LEF_FILES)" PICTURE_DEF=$(DEFS)/3_5_place_dp.def PICTURE_FILE=$@ \
@@ -131,3 +272,6 @@ check_floorplan_bad:
 	fi
 
 include tools/equivalence.mk
+include tb/bench.mk
+include checks.mk
+include tools/scan.mk

@@ -44,7 +44,7 @@ stage_checks_bad:
 	fi
 
 # CI: everything that runs on every landing
-ci: function bench-l8 bench-xcheck bench-xcheck-fault synth place early check_floorplan check_floorplan_bad \
+ci: tools_present function bench-l8 bench-xcheck bench-xcheck-fault synth place early check_floorplan check_floorplan_bad \
   route stage_checks stage_checks_bad equivalence_synth equivalence_layout equivalence_bad \
   scan_shift_sim scan_shift_sim_bad
 

@@ -53,8 +53,11 @@ set_output_delay {*}$register_clock -min 0.0 $register_outputs
 
 # RESETS
 
-set_input_delay {*}$core_clock 0.0 [get_ports rst_core_n]
-set_input_delay {*}$register_clock 0.0 [get_ports rst_reg_n]
+# The resets carry no budget, so their delays count from the clock edge at the
+# port and do not follow the tree: taken from the mean arrival, the tree's
+# latency would count against the bound below, which ignores clock latency.
+set_input_delay -clock clk_core 0.0 [get_ports rst_core_n]
+set_input_delay -clock clk_reg 0.0 [get_ports rst_reg_n]
 
 # Both resets are asserted asynchronously by the SoC. Their paths into the reset
 # synchronizers (and through the test bypass) are bounded to one period of the

@@ -4,6 +4,7 @@
 # delay counts from the mean clock arrival at the registers.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 repair_timing_helper

@@ -39,6 +39,12 @@ proc outline {} {
     dbu $dbu
 }
 
+# The south band holds the input commutator, the register block and their
+# ports besides two lanes, and the north band only two lanes, so the rows
+# stand this far above an even spacing: the south band is taller and the north
+# band lower by as much.
+proc south_band_extra {} { return 60.0 }
+
 # The SRAM rows and the bands between them, bottom to top, as {y0 y1} pairs.
 proc bands {{rows 4}} {
   set block [ord::get_db_block]
@@ -53,10 +59,12 @@ proc bands {{rows 4}} {
   }
   set core_y0 [dict get $shape core_y0]
   set band [expr {([dict get $shape core_y1] - $core_y0 - $rows * $height) / ($rows + 1)}]
-  set result {}
-  for {set index 0} {$index <= $rows} {incr index} {
-    set y0 [expr {$core_y0 + $index * ($band + $height)}]
-    lappend result [list $y0 [expr {$y0 + $band}]]
+  set extra [south_band_extra]
+  set result [list [list $core_y0 [expr {$core_y0 + $band + $extra}]]]
+  for {set index 1} {$index <= $rows} {incr index} {
+    set y0 [expr {$core_y0 + $extra + $index * ($band + $height)}]
+    set y1 [expr {$index == $rows ? [dict get $shape core_y1] : $y0 + $band}]
+    lappend result [list $y0 $y1]
   }
   return $result
 }

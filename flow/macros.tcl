@@ -43,16 +43,22 @@ set macro_height [expr {[$master getHeight] / double($dbu)}]
 
 # GRID
 
-set channel 35.0
+set channel 120.0 ;# um between macros, for the side pins and the wires that cross the rows
 set rows 4
 set band [expr {([dict get $shape core_y1] - [dict get $shape core_y0] - $rows * $macro_height) / ($rows + 1)}]
 puts [format "Macros: bands of %.1f um between %d rows" $band $rows]
 
-# A top edge 0.8 um above a multiple of 6.9 um gives the router clean access
-# to the pins along it.
-proc row_bottom {nominal height} {
-  set top [expr {round(($nominal + $height - 0.8) / 6.9) * 6.9 + 0.8}]
-  return [expr {$top - $height}]
+# An edge that lies 0.8 um inside a global-routing cell of 6.9 um leaves that
+# cell almost free, and the router clean access to the pins along it. The
+# macro height is no multiple of the cell, so only one edge can sit so, and it
+# is the edge of port 0, which carries din0 and dout0: the bottom edge in rows
+# of R0 and MY, the top edge in rows of MX and R180.
+proc row_bottom {nominal height port0_at_top} {
+  if {$port0_at_top} {
+    set top [expr {round(($nominal + $height - 0.8) / 6.9) * 6.9 + 0.8}]
+    return [expr {$top - $height}]
+  }
+  return [expr {round(($nominal + 0.8) / 6.9) * 6.9 - 0.8}]
 }
 
 proc snap_site {x} { expr {round($x / 0.46) * 0.46} }
@@ -69,8 +75,8 @@ proc place_memory {inst x y orientation} {
 # band of lanes 2c and 2c+1 and facing side pins share a channel.
 set row_bottoms {}
 for {set row 0} {$row < $rows} {incr row} {
-  set nominal [expr {[dict get $shape core_y0] + $band * ($row + 1) + $macro_height * $row}]
-  set y [row_bottom $nominal $macro_height]
+  set nominal [expr {[dict get $shape core_y0] + [south_band_extra] + $band * ($row + 1) + $macro_height * $row}]
+  set y [row_bottom $nominal $macro_height [expr {$row % 2}]]
   lappend row_bottoms $y
   set members [list \
     [find_memory $memories [bank_pattern g_delay [expr {7 - 2 * $row}]]] \

@@ -14,5 +14,5 @@ gui::show {
   gui::set_display_controls "Shape Types/Pins" visible true
   gui::set_display_controls "Shape Types/Routing/*" visible false
   gui::set_display_controls "Blockages/*" visible true
-  save_image -resolution 2.0 $::env(PICTURE_FILE)
+  save_image -resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 2.0}] $::env(PICTURE_FILE)
 } false

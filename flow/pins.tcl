@@ -44,7 +44,10 @@ set west_x 0.5
 set register_pins [concat reg_req reg_write [bus reg_addr 8] [bus reg_wdata 32] reg_ack [bus reg_rdata 32]]
 set sample_pins [concat smp_valid [bus smp_data 32] smp_ready]
 lassign [lindex $band_spans 0] south_y0 south_y1
-place_pin_row [concat $register_pins $sample_pins] met3 $west_x [expr {$south_y0 + 4.0}] 0 1.36
+# Three met3 tracks apart, so that their registers and buffers at the pins
+# have room for the wires between them.
+set west_pitch 2.04
+place_pin_row [concat $register_pins $sample_pins] met3 $west_x [expr {$south_y0 + 4.0}] 0 $west_pitch
 
 set clock_pins {clk_core rst_core_n clk_reg rst_reg_n scan_en test_mode}
 place_pin_row $clock_pins met3 $west_x [expr {[band_middle $band_spans 2] - 2 * 5.44}] 0 5.44
@@ -52,7 +55,8 @@ place_pin_row $clock_pins met3 $west_x [expr {[band_middle $band_spans 2] - 2 * 
 # Each scan chain's pins sit together near the slab of flops that it runs
 # through: chain 16 (clk_reg) beside the register port, chains 0 to 15 four to a
 # band from the second band up, clear of the clock pins in the middle band.
-place_pin_row {scan_in[16] scan_out[16]} met3 $west_x [expr {$south_y0 + 4.0 + [llength $sample_pins] * 1.36 + [llength $register_pins] * 1.36 + 2.72}] 0 2.72
+place_pin_row {scan_in[16] scan_out[16]} met3 $west_x \
+  [expr {$south_y0 + 4.0 + ([llength $sample_pins] + [llength $register_pins]) * $west_pitch + 2.72}] 0 2.72
 for {set chain 0} {$chain < 16} {incr chain} {
   lassign [lindex $band_spans [expr {1 + $chain / 4}]] y0 y1
   set share [lindex {0.12 0.32 0.68 0.88} [expr {$chain % 4}]]
@@ -69,11 +73,14 @@ place_pin_row $channel_pins met2 [expr {$arm_middle - [llength $channel_pins] * 
 # NOTCH EDGES
 
 # FFT send on the notch's south-facing edge from the inner corner eastward,
-# FFT return on its west-facing edge from the inner corner upward.
+# FFT return on its west-facing edge from the inner corner upward. The router
+# takes the notch for an obstruction, so these pins stand 0.6 um
+# inside the notch's edges, where the FFT's wires reach them.
 set notch_x [dict get $shape notch_x]
 set notch_y [dict get $shape notch_y]
+set notch_gap 0.6
 set send_pins [concat fft_tx_valid fft_tx_last fft_tx_ready [bus fft_tx_a 36] [bus fft_tx_b 36]]
-place_pin_row $send_pins met2 [expr {$notch_x + 20.0}] [expr {$notch_y - 0.5}] 5.52 0
+place_pin_row $send_pins met2 [expr {$notch_x + 20.0}] [expr {$notch_y - 0.5 - $notch_gap}] 5.52 0
 
 set return_pins [concat fft_rx_valid fft_rx_last fft_rx_ready [bus fft_rx_a 32] [bus fft_rx_b 32]]
-place_pin_row $return_pins met3 [expr {$notch_x - 0.5}] [expr {$notch_y + 20.0}] 0 2.72
+place_pin_row $return_pins met3 [expr {$notch_x - 0.5 - $notch_gap}] [expr {$notch_y + 20.0}] 0 2.72

@@ -207,10 +207,29 @@ proc stitch {flops chain} {
     }
   }
 
-  # The RTL ties scan_out low: its old driver goes once the port is moved.
+  # The RTL ties scan_out low: its old driver, with the port's buffer, goes
+  # once the port is moved. The port gets a buffer of its own at its pin, in
+  # the placement region that the pin lies in.
   set old [$output getNet]
   $output disconnect
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] "scan_out_${chain}_buffer"]
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block "scan_out_${chain}_buffered"]
+  [$buffer findITerm X] connect $net
   $output connect $net
+  set pin [$output getBBox]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - [[$buffer getMaster] getWidth], ([$pin xMin] + [$pin xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [[$buffer getMaster] getHeight], ([$pin yMin] + [$pin yMax]) / 2))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $region addInst $buffer
+      }
+    }
+  }
   if {$old ne "NULL"} {
     remove_dead_drivers $old
   }

@@ -1,0 +1,7 @@
+# ANTENNAS
+
+# Diodes go in on the global routes with a 30% margin under the ratios, since
+# wires that the detailed router lengthens would otherwise break them again.
+# Diodes alone: the other cures add loads to long nets after timing repair.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -diode_only
+check_placement -verbose

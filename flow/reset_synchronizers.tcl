@@ -1,0 +1,88 @@
+# RESET SYNCHRONIZERS
+
+# Placement pulls a reset synchronizer toward its clock and its reset port,
+# which left one 2 mm from the registers that it resets and its net a chain of
+# forty repair buffers. Each synchronizer is moved, with the test bypass
+# behind it, to the centre of the reset pins that it drives, and joins the
+# placement region that it lands in.
+set block [ord::get_db_block]
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+  }
+  return NULL
+}
+
+# The pins behind a net, through the buffers that placement has put on it.
+proc reset_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set inst [$iterm getInst]
+    if {[regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} {
+      lappend pins {*}[reset_pins [output_of $inst]]
+    } else {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# The multiplexer of the test bypass behind a net, through buffers.
+proc bypass_of {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {__mux2_[0-9]+$} $master]} { return $inst }
+    if {[regexp {__(buf|clkbuf)_[0-9]+$} $master]} {
+      set found [bypass_of [output_of $inst]]
+      if {$found ne "NULL"} { return $found }
+    }
+  }
+  return NULL
+}
+
+set moved 0
+foreach second [$block getInsts] {
+  if {![regexp {^(u_[a-z_]+_reset)\.second_stage} [$second getName] -> unit]} { continue }
+  set first [$block findInst [string map [list second_stage first_stage] [$second getName]]]
+
+  # The test bypass is the multiplexer behind the second stage, which also
+  # drives the scan chain, on its own or through buffers.
+  set bypass [bypass_of [output_of $second]]
+  if {$bypass eq "NULL"} {
+    error "Reset synchronizer $unit: no cell behind its second stage"
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [reset_pins [output_of $bypass]] {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  if {$count == 0} { continue }
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
+  foreach inst [list $first $second $bypass] {
+    if {$inst eq "NULL" || [$inst getPlacementStatus] in {FIRM LOCKED}} { continue }
+    $inst setLocation $x $y
+    if {[$inst getRegion] ne "NULL"} { [$inst getRegion] removeInst $inst }
+    foreach region [$block getRegions] {
+      foreach box [$region getBoundaries] {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          $region addInst $inst
+        }
+      }
+    }
+  }
+  puts [format "Reset synchronizers: %s moved to (%.0f, %.0f), the centre of its %d reset pins" \
+    $unit [expr {$x / 1000.0}] [expr {$y / 1000.0}] $count]
+  incr moved
+}
+if {$moved == 0} {
+  error "Reset synchronizers: none found"
+}
