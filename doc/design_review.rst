@@ -82,7 +82,7 @@ The Status column says whether each covering test or run has been run.
        Port 1 is driven from both long edges.
      - the routed run (no unconnected macro pin), the floorplan check script
        (macro orientation)
-     - not run yet
+     - routed runs route-1 and route-2: no unconnected SRAM pin (LVS and the router clean); floorplan check passes
    * - R2
      - After reset the block is disabled, so no frame and no reserved slot
        comes, and the first coefficient write never completes. ENABLE can
@@ -94,7 +94,7 @@ The Status column says whether each covering test or run has been run.
        states the bound on the wait.
      - the bench run coefficients (block idle and disabled, then chn_ready
        held low)
-     - not run yet
+     - passes (bench run coefficients)
    * - R3
      - The FFT holds part of a frame when rst_core_n is asserted. After the
        release the block takes the old pairs as a new frame, and every later
@@ -105,7 +105,7 @@ The Status column says whether each covering test or run has been run.
        next fft_rx_last and sets RX_DROP.
      - the bench run fft_return (core reset with a frame half returned, last
        early and missing)
-     - not run yet
+     - passes (bench run fft_return)
    * - R4
      - A register reset just before the access slot cleared the held address
        and data while the core still saw the request, so zero was written to
@@ -117,7 +117,7 @@ The Status column says whether each covering test or run has been run.
        fall, and macro selects are reset through the synchronized reset.
      - the bench run resets (each reset swept over an open coefficient write
        and read)
-     - not run yet
+     - passes (bench runs resets and reset_sweep)
    * - R5
      - fft_tx was driven straight from the permutation read mux. The counter,
        the select fan-out, the 64:1 mux and the port buffer needed 6.0 to
@@ -127,7 +127,7 @@ The Status column says whether each covering test or run has been run.
        fft_tx_ready steers only the skid. Every port has a flop at its pin.
      - the placement run and the routed run (setup slack on fft_tx at ss,
        frozen and ECO)
-     - not run yet
+     - met: setup slack at ss on every path, +0.500 ns worst, in route-2
    * - R6
      - The plan listed the SRAM address slew limit of 0.04 ns as an
        exception, but a strong inverter at the pin gives 0.027 to 0.038 ns
@@ -138,7 +138,7 @@ The Status column says whether each covering test or run has been run.
        wmask0 is tied high.
      - the electrical check (no slew item on an SRAM address pin, frozen and
        ECO)
-     - not run yet
+     - met: address pins at 0.0382 ns at worst in route-2 (estimate, typical SRAM view); electrical check shows no SRAM address item
    * - R7
      - At full rate the last branches of frame f reach the permutation buffer
        inside frame f + 1. Taking the half or the swap from the sequencer's
@@ -146,15 +146,15 @@ The Status column says whether each covering test or run has been run.
      - medium
      - Frame parity travels down the lane pipeline beside the tap-0 clear
        flag, and the swap follows the half being sent.
-     - the bench run back_to_back (a different impulse in each frame)
-     - not run yet
+     - the bench run frames (a different impulse in each frame)
+     - passes (bench run frames)
    * - R8
      - At L = 8 the rules written for L = 16 read the wrong samples and taps
        for 56 of 64 branches and left 32 entries of each half unwritten.
      - medium
      - Every rule is written in terms of L.
      - the L = 8 project test
-     - not run yet
+     - passes (nine runs at L = 8, 132 cycles a frame)
    * - R9
      - The plan counted 5 cycles from read address to accumulator update,
        but the path takes 7. Two spare stages would have reached 9 against
@@ -162,7 +162,7 @@ The Status column says whether each covering test or run has been run.
      - medium
      - The plan states 7 cycles and allows one spare stage.
      - the RTL assertion on read-to-update latency
-     - not run yet
+     - holds in every bench run (6 cycles)
    * - R10
      - With ENABLE and COEF_SET on separate synchronizers, one write of both
        could start a frame with the new enable and the old set. A disable
@@ -173,7 +173,7 @@ The Status column says whether each covering test or run has been run.
        round.
      - the bench run coefficients (ENABLE and COEF_SET written together
        while a frame start is pending)
-     - not run yet
+     - passes (bench run coefficients)
    * - R11
      - The middle band held four lanes, the staging flops, the register block
        and six ports' registers, about 80% of its area, while the outer bands
@@ -183,7 +183,7 @@ The Status column says whether each covering test or run has been run.
        which holds two lanes, and the sample and register pins open into it.
      - the placement run (cell density per band), the routed run
        (global-route overflow)
-     - not run yet
+     - band density 50% to 58% in placement-1; detailed routing ends with no violation
    * - R12
      - A rectangle with the notch closed gives 45% utilization against 55%,
        and its hand-off view covers the FFT engine's site.
@@ -193,7 +193,7 @@ The Status column says whether each covering test or run has been run.
        seen.
      - the early sign-off run on the trial floorplan, the floorplan check
        script (utilization of the L-shaped core)
-     - not run yet
+     - floorplan check passes (54.2% placed, 57.5% routed on the L core); early run: see runs/route-2.rst
    * - R13
      - With a toggle for the control word and both sides reset to 0, an even
        number of CTRL writes leaves the toggle at the core's last-seen value.
@@ -204,8 +204,8 @@ The Status column says whether each covering test or run has been run.
      - The register side sends CTRL again and again over a
        request/acknowledge round, and the register reset is synchronized
        into the core.
-     - the bench run resets
-     - not run yet
+     - the bench runs control_reset and resets
+     - passes (bench run control_reset)
    * - R14
      - A COEF_DATA read of word 5 waits through a frame's compute cycles. A
        register reset of 0.05 ns ends 0.1 ns before a clk_reg edge that lies

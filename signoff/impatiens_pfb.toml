@@ -3,14 +3,18 @@ design = "design.json"
 
 [vars]
 layout = "build/flow/final/impatiens_pfb"
+netlist = "build/synth/impatiens_pfb.v"
 
 [files]
-synth = "build/synth/impatiens_pfb.v"
+synth = "$netlist"
 def = "$layout.def"
 gds = "$layout.gds"
 
+# The flow's run-time copy of the SRAM LEF gives each input an antenna gate
+# area, so the antenna check covers the nets into the SRAMs.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/kit/sky130_sram_1kbyte_1rw1r_32x256_8_antenna.lef"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,74 @@
+Runs
+====
+
+Every run that decided something, in order. Slack is at ss_100C_1v60 for
+setup and at the worst corner for hold, in the functional mode. Placement
+figures are the flow's own, with wires estimated from placement; routed
+figures are sign-off's, from extracted parasitics. Area is the standard-cell
+area without taps, fill and the SRAMs. Utilization counts cells, taps and
+macros over the L-shaped core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Utilization
+   * - synthesis-1
+     - 2e52591
+     - synthesis
+     - +0.97 (estimate)
+     - 0
+     -
+     -
+     -
+     - 686,000
+     -
+   * - placement-1
+     - before 2e52591
+     - detailed placement
+     - +0.713
+     - 0
+     - +0.309 (ideal clocks)
+     -
+     -
+     - 891,082
+     - 54.2%
+   * - route-1
+     - between 2e52591 and 8870991
+     - routed, GDS
+     - +0.130
+     - 0
+     - +0.089
+     - 0 after detailed routing
+     - 0
+     - 1,092,802
+     - 57.2%
+   * - route-2
+     - 7a2b7b3
+     - routed, GDS, sign-off run
+     - ROUTE2_WNS
+     - 0
+     - ROUTE2_HOLD
+     - 0 after detailed routing
+     - 0
+     - ROUTE2_AREA
+     - 57.5%
+
+Records:
+
+- synthesis-1.rst, cells by unit and the planned size
+- placement-1.rst, the L-shaped die, band regions and the first SRAM address
+  slew reading
+- route-1.rst, the first routed layout and the first sign-off reading
+- route-2.rst, the layout of the RTL freeze candidate and the whole sign-off
+  run on it
+
+The pictures are in images/ and short report excerpts in excerpts/.
