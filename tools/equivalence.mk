@@ -2,7 +2,7 @@ EQUIVALENCE_CHECKER = eqcheck
 EQUIVALENCE_DIR = build/eq
 EQUIVALENCE_SCRIPTS = tools/equivalence
 EQUIVALENCE_BUDGET ?= 1800
-EQUIVALENCE_STAGE ?= 3_5_place_dp
+EQUIVALENCE_STAGE ?= 5_3_fillcell
 EQUIVALENCE_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 LAYOUT_NETLIST = $(EQUIVALENCE_DIR)/netlists/$(EQUIVALENCE_STAGE).v
