@@ -45,8 +45,8 @@ stage_checks_bad:
 
 # CI: everything that runs on every landing
 ci: tools_present function bench-l8 bench-xcheck bench-xcheck-fault synth place early check_floorplan check_floorplan_bad \
-  route stage_checks stage_checks_bad equivalence_synth equivalence_layout equivalence_bad \
-  scan_shift_sim scan_shift_sim_bad
+  route stage_checks stage_checks_bad equivalence_synth equivalence_layout equivalence_bad
+	$(MAKE) --no-print-directory SCAN_STAGE=5_route scan_shift_sim scan_shift_sim_bad
 
 # SIGN-OFF: the whole level from the RTL to GDS, the sign-off command, and the
 # project's own checks of what the command does not measure

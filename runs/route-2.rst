@@ -89,6 +89,12 @@ Diagnosis and next fixes
   cause has not been found.
 - The record check needs a row in runs/signoff.csv, written by a run with
   ``--record``.
+- Global routing ran with congestion allowed and left 387 tracks of
+  overflow over its adjusted capacity, with the tightest cell at 121% of
+  what the detailed router can fill, in the south band at (1297, 235) um,
+  and 0.3% of the die above 100%. Detailed routing closed it with no
+  violation. Starting detailed routing with overflow goes against our rule,
+  and a global route with none was not reached yet.
 - Sign-off's antenna check noted that it could not check the SRAM inputs,
   since the configuration named the kit's LEF, which has no antenna gate
   area. The flow repairs against its run-time copy that has one, and the

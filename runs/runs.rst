@@ -43,23 +43,23 @@ macros over the L-shaped core.
      - 54.2%
    * - route-1
      - between 2e52591 and 8870991
-     - routed, GDS
+     - routed, GDS, sign-off checks
      - +0.130
      - 0
      - +0.089
-     - 0 after detailed routing
+     - 909 tracks left by global route, closed by detailed route
      - 0
      - 1,092,802
      - 57.2%
    * - route-2
      - 7a2b7b3
      - routed, GDS, sign-off run
-     - ROUTE2_WNS
+     - +0.500
      - 0
-     - ROUTE2_HOLD
-     - 0 after detailed routing
+     - +0.067
+     - 387 tracks left by global route, closed by detailed route
      - 0
-     - ROUTE2_AREA
+     - 1,095,725
      - 57.5%
 
 Records:
@@ -71,4 +71,5 @@ Records:
 - route-2.rst, the layout of the RTL freeze candidate and the whole sign-off
   run on it
 
-The pictures are in images/ and short report excerpts in excerpts/.
+The picture of route-2 is in images/. Short report excerpts stand in the
+records themselves.
