@@ -45,7 +45,7 @@ equivalence_layout: $(STAMPS)/$(EQUIVALENCE_STAGE).sha256
 	LAYOUT_ODB=$(RESULTS)/$(EQUIVALENCE_STAGE).odb LAYOUT_NETLIST=$(LAYOUT_NETLIST) \
 	  $(LAYOUT) -threads $(THREADS) -exit $(EQUIVALENCE_SCRIPTS)/write_netlist.tcl > $(LAYOUT_NETLIST:.v=.log) 2>&1 \
 	  || { cat $(LAYOUT_NETLIST:.v=.log); exit 1; }
-	$(call equivalence_inputs,layout,$(LAYOUT_NETLIST))
+	$(call equivalence_inputs,layout,$(LAYOUT_NETLIST),--template $(EQUIVALENCE_SCRIPTS)/job_layout.yaml.in)
 	$(call equivalence_run,layout,equivalent)
 
 # The check must reject the synthesized netlist with its first NAND2 made a
