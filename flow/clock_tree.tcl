@@ -9,13 +9,14 @@ global block db shape dbu buffer gate_master middle_master obstructions arm_macr
 
 # clk_core enters on the west edge in the middle band and is carried along
 # that band to a hub in the middle of the corridor, which lies about as far
-# from the west column's corners as from the far end of the south-east arm. From the hub,
-# one branch buffer for each direction feeds a chain of the same number of
-# buffers for each tap, running up or down the corridor and then along a band,
-# or out into the arm. Below a tap every register is three cells away: an
-# upper buffer, a middle buffer or a clock gate, then a leaf buffer. Gated and
-# free registers, and the SRAM clock pins, therefore sit at the same depth
-# everywhere.
+# from the west column's corners as from the far end of the south-east arm.
+# From the hub, one branch buffer for each direction feeds a chain of the same
+# number of buffers for each tap, running up or down the corridor and then
+# along a band, or out into the arm. Below a tap a register sits behind an
+# upper buffer, then either its clock gate or a small buffer and a middle
+# buffer, then a leaf buffer. The small buffer makes up for the gate's longer
+# delay, so gated and free registers and the SRAM clock pins come out alike.
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set shape [outline]
