@@ -62,14 +62,26 @@ macros over the L-shaped core.
      - 1,095,725
      - 57.5%
 
+   * - route-3
+     - 7a2b7b3
+     - routed, GDS, sign-off timing checks
+     - +0.758
+     - 0
+     - +0.090
+     - 591 tracks left by global route, closed by detailed route
+     - 0 (router); DRC not run
+     - 1,135,527
+     - 58.1%
+
 Records:
 
 - synthesis-1.rst, cells by unit and the planned size
 - placement-1.rst, the L-shaped die, band regions and the first SRAM address
   slew reading
 - route-1.rst, the first routed layout and the first sign-off reading
-- route-2.rst, the layout of the RTL freeze candidate and the whole sign-off
-  run on it
+- route-2.rst, the whole sign-off run on the layout of commit 7a2b7b3
+- route-3.rst, the layout of the committed flow, its timing checks and the
+  global-route overflow trials
 
 The picture of route-2 is in images/. Short report excerpts stand in the
 records themselves.
