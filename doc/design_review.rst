@@ -193,7 +193,9 @@ The Status column says whether each covering test or run has been run.
        seen.
      - the early sign-off run on the trial floorplan, the floorplan check
        script (utilization of the L-shaped core)
-     - floorplan check passes (54.2% placed, 57.5% routed on the L core); early run: see runs/route-2.rst
+     - floorplan check passes (54.2% placed, 57.5% routed on the L core),
+       and the early run on the placed DEF of route-3 ends PARTIAL with no
+       failed item
    * - R13
      - With a toggle for the control word and both sides reset to 0, an even
        number of CTRL writes leaves the toggle at the core's last-seen value.
