@@ -87,8 +87,9 @@ Diagnosis and next fixes
 - The two ct.1_b markers lie 0.17 um apart at x = 2034.69 um, in the
   south-east arm, where the router's own checker and LVS are clean. Their
   cause has not been found.
-- The record check needs a row in runs/signoff.csv, written by a run with
-  ``--record``.
+- The record check needs a row in runs/signoff.csv. A second whole run
+  with ``--record`` on the same layout wrote it (16 figures) and ended in
+  SIGNOFF OPEN, with drc and electrical open on the pending list.
 - Global routing ran with congestion allowed and left 387 tracks of
   overflow over its adjusted capacity, with the tightest cell at 121% of
   what the detailed router can fill, in the south band at (1297, 235) um,
