@@ -2,9 +2,10 @@
 
 # Placement pulls a reset synchronizer toward its clock and its reset port,
 # which left one 2 mm from the registers that it resets and its net a chain of
-# forty repair buffers. Each synchronizer is moved, with the test bypass
-# behind it, to the centre of the reset pins that it drives, and joins the
-# placement region that it lands in.
+# forty repair buffers. Each synchronizer is moved to the centre of the reset
+# pins that it drives, with the test bypass behind it, the gate that combines
+# its reset ports and the buffers that placement put between them, and joins
+# the placement region that it lands in.
 set block [ord::get_db_block]
 
 proc output_of {inst} {
@@ -29,16 +30,54 @@ proc reset_pins {net} {
   return $pins
 }
 
-# The multiplexer of the test bypass behind a net, through buffers.
+# The multiplexer of the test bypass behind a net, and the buffers on the way
+# to it, which placement may have left far from both.
 proc bypass_of {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} { continue }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {__mux2_[0-9]+$} $master]} { return $inst }
+    if {[regexp {__mux2_[0-9]+$} $master]} { return [list $inst] }
     if {[regexp {__(buf|clkbuf)_[0-9]+$} $master]} {
       set found [bypass_of [output_of $inst]]
-      if {$found ne "NULL"} { return $found }
+      if {[llength $found] > 0} { return [linsert $found end $inst] }
+    }
+  }
+  return {}
+}
+
+# The gate that combines reset ports ahead of a first stage, behind any
+# buffers. A port drives the other synchronizers directly.
+proc gate_ahead_of {net} {
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} { continue }
+    set source [$driver getInst]
+    if {[[$source getMaster] isSequential]} { return NULL }
+    if {![regexp {__(buf|clkbuf)_[0-9]+$} [[$source getMaster] getName]]} { return $source }
+    foreach iterm [$source getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { return [gate_ahead_of [$iterm getNet]] }
+    }
+  }
+  return NULL
+}
+
+# Every buffer in the tree of a net.
+proc buffers_on {net} {
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set inst [$iterm getInst]
+    if {[regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} {
+      lappend buffers $inst {*}[buffers_on [output_of $inst]]
+    }
+  }
+  return $buffers
+}
+
+proc reset_gate_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] eq "RESET_B" && [$iterm getNet] ne "NULL"} {
+      return [gate_ahead_of [$iterm getNet]]
     }
   }
   return NULL
@@ -51,9 +90,15 @@ foreach second [$block getInsts] {
 
   # The test bypass is the multiplexer behind the second stage, which also
   # drives the scan chain, on its own or through buffers.
-  set bypass [bypass_of [output_of $second]]
-  if {$bypass eq "NULL"} {
+  set path [bypass_of [output_of $second]]
+  if {[llength $path] == 0} {
     error "Reset synchronizer $unit: no cell behind its second stage"
+  }
+  set bypass [lindex $path 0]
+  set gate [reset_gate_of $first]
+  set buffers [buffers_on [output_of $first]]
+  if {$gate ne "NULL"} {
+    lappend buffers $gate {*}[buffers_on [output_of $gate]]
   }
   set sum_x 0
   set sum_y 0
@@ -67,7 +112,7 @@ foreach second [$block getInsts] {
   if {$count == 0} { continue }
   set x [expr {$sum_x / $count}]
   set y [expr {$sum_y / $count}]
-  foreach inst [list $first $second $bypass] {
+  foreach inst [list $first $second {*}$path {*}$buffers] {
     if {$inst eq "NULL" || [$inst getPlacementStatus] in {FIRM LOCKED}} { continue }
     $inst setLocation $x $y
     if {[$inst getRegion] ne "NULL"} { [$inst getRegion] removeInst $inst }
@@ -79,8 +124,9 @@ foreach second [$block getInsts] {
       }
     }
   }
-  puts [format "Reset synchronizers: %s moved to (%.0f, %.0f), the centre of its %d reset pins" \
-    $unit [expr {$x / 1000.0}] [expr {$y / 1000.0}] $count]
+  puts [format "Reset synchronizers: %s moved to (%.0f, %.0f), the centre of its %d reset pins, with %d cells around it%s" \
+    $unit [expr {$x / 1000.0}] [expr {$y / 1000.0}] $count [expr {[llength $path] - 1 + [llength $buffers]}] \
+    [expr {$gate eq "NULL" ? "" : ", its reset gate [$gate getName] among them"}]]
   incr moved
 }
 if {$moved == 0} {
