@@ -22,7 +22,8 @@ CTS_SETTINGS = $(COMMON_SETTINGS) $(FLOW_SDC_FILES) flow/cts.mk flow/pre_cts.tcl
 ROUTE_SETTINGS = $(COMMON_SETTINGS) flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl \
   flow/post_detail_route.tcl flow/tie_padding.tcl tools/routed_repair.tcl
 
-.PHONY: all synth floorplan place cts route final views pin_order picture check_floorplan check_floorplan_bad FORCE
+.PHONY: all synth floorplan place cts route final views pin_order picture check_floorplan check_floorplan_routed \
+  check_floorplan_bad FORCE
 
 all: place picture check_floorplan
 
@@ -262,6 +263,10 @@ $(FLOW_DIR)/place.png: $(STAMPS)/3_5_place_dp.sha256
 
 check_floorplan: $(STAMPS)/3_5_place_dp.sha256
 	$(CHECK_COMMAND) --def $(DEFS)/3_5_place_dp.def --lef $(LEF_FILES) --settings flow/config.mk flow/floorplan.mk
+
+# The routed layout, filled, against the same rules and the utilization target.
+check_floorplan_routed: $(STAMPS)/5_3_fillcell.sha256
+	$(CHECK_COMMAND) --routed --def $(DEFS)/5_3_fillcell.def --lef $(LEF_FILES) --settings flow/config.mk flow/floorplan.mk
 
 # The check must reject this small layout, which breaks most of its rules.
 check_floorplan_bad:

@@ -13,11 +13,11 @@ SLOW_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss
 FAST_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 
-.PHONY: function early stage_checks stage_checks_bad ci signoff
+.PHONY: function early stage_checks stage_checks_bad check_clocks check_clocks_bad ci signoff
 
-# FUNCTION: lock, design, bench and mutants by the sign-off command
+# FUNCTION: lock, design, bench, coverage and mutants by the sign-off command
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # CONSTRAINTS AND TAPS ON THE LAST PLACED STAGE
 early: $(STAMPS)/3_5_place_dp.sha256
@@ -43,12 +43,26 @@ stage_checks_bad:
 	  echo "check_stage rejected the bad stage, as it must"; \
 	fi
 
+# CLOCK TREES OF THE ROUTED STAGE
+check_clocks: route
+	python3 scripts/check_clocks.py $(REPORTS)/route_slow.rpt $(REPORTS)/route_fast.rpt $(REPORTS)/route_typical.rpt
+
+# The check must reject a report with a late, spread tree and an unread line.
+check_clocks_bad:
+	@if python3 scripts/check_clocks.py tests/cases/clock_report_bad.rpt; then \
+	  echo "check_clocks passed a report that it must reject"; exit 1; \
+	else \
+	  echo "check_clocks rejected the bad report, as it must"; \
+	fi
+
 # CI: everything that runs on every landing
 ci: tools_present function bench-l8 bench-xcheck bench-xcheck-fault synth place early check_floorplan check_floorplan_bad \
-  route stage_checks stage_checks_bad equivalence_synth equivalence_layout equivalence_bad
+  route check_floorplan_routed check_clocks check_clocks_bad stage_checks stage_checks_bad equivalence_synth equivalence_layout equivalence_bad
 	$(MAKE) --no-print-directory SCAN_STAGE=5_route scan_shift_sim scan_shift_sim_bad
 
 # SIGN-OFF: the whole level from the RTL to GDS, the sign-off command, and the
 # project's own checks of what the command does not measure
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: final views pin_order ci
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/impatiens_pfb
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/impatiens_pfb

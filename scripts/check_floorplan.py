@@ -7,6 +7,8 @@ import sys
 
 UTILIZATION_TARGET = 0.55
 UTILIZATION_TOLERANCE = 0.03
+FROZEN_TOLERANCE = 0.005
+FILL = re.compile(r"sky130_fd_sc_hd__fill_\d+$")
 ASPECT = 1.3
 NOTCH_WIDTH_SHARE = 0.4
 NOTCH_HEIGHT_SHARE = 0.45
@@ -16,7 +18,7 @@ ORIENTATIONS = {"N", "S", "FN", "FS"}
 SIGNAL_LAYERS = ["li1", "met1", "met2", "met3", "met4"]
 CORE_CHAINS = 16
 BALANCE = 1.10
-PASS_THROUGH = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate\w*|dlymetal\w*|inv|clkinv)_\d+$")
+PASS_THROUGH = re.compile(r"sky130_fd_sc_hd__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*|inv|clkinv)_\d+$")
 
 EDGE_OF_PORT = [
     (r"fft_tx_", "notch south-facing"),
@@ -233,6 +235,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", nargs="+", required=True)
+    parser.add_argument("--routed", action="store_true")
     arguments = parser.parse_args()
     report = Report()
 
@@ -262,19 +265,36 @@ def main():
 
     # Utilization
     cell_area = 0.0
+    macro_area = 0.0
     unknown = set()
     for name, component in design["components"].items():
         size = sizes.get(component["master"])
         if size is None:
             unknown.add(component["master"])
             continue
+        if FILL.match(component["master"]):
+            continue
         cell_area += size[0] * size[1]
+        if component["master"] == SRAM:
+            macro_area += size[0] * size[1]
     core = core_area(design) / units ** 2
     utilization = cell_area / core if core else 0.0
     report.item(not unknown, "cell sizes", f"{len(unknown)} masters without a LEF size {sorted(unknown)[:5]}")
-    report.item(abs(utilization - float(settings.get("FLOORPLAN_UTILIZATION", "0")) ) <= UTILIZATION_TOLERANCE
-                and abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
-                "utilization", f"{100 * utilization:.1f}% of the L-shaped core ({core:.0f} um2), target {100 * UTILIZATION_TARGET:.0f}%")
+    measured = f"{100 * utilization:.1f}% of the L-shaped core ({core:.0f} um2), target {100 * UTILIZATION_TARGET:.0f}%"
+    frozen_area = settings.get("FLOORPLAN_CELL_AREA", "")
+    if frozen_area:
+        # The outline follows from the frozen area, the tree and its repair come
+        # after placement, and the routed layout must land on the target.
+        frozen = (float(frozen_area) + macro_area) / core if core else 0.0
+        report.item(abs(frozen - UTILIZATION_TARGET) <= FROZEN_TOLERANCE, "frozen outline",
+                    f"{float(frozen_area):.0f} um2 of cells and taps with the macros fill {100 * frozen:.1f}% of the core")
+        if arguments.routed:
+            report.item(abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE, "utilization", f"routed, {measured}")
+        else:
+            report.item(utilization <= UTILIZATION_TARGET + UTILIZATION_TOLERANCE, "utilization", f"placed, {measured}")
+    else:
+        report.item(abs(utilization - float(settings.get("FLOORPLAN_UTILIZATION", "0"))) <= UTILIZATION_TOLERANCE
+                    and abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE, "utilization", measured)
     report.item(settings.get("FLOORPLAN_UTILIZATION") == str(UTILIZATION_TARGET), "utilization setting",
                 f"FLOORPLAN_UTILIZATION = {settings.get('FLOORPLAN_UTILIZATION')}")
 
