@@ -9,10 +9,10 @@ edge, and channel samples leave on the south edge toward the vector DSP
 clusters. The SoC has two blocks, one per receive polarization, each with its
 own FFT engine.
 
-The outline is fixed at RTL freeze from the measured cell area. Until then
-its size is the estimate in the plan, section Floorplan, and the top should
-take the final outline and pin positions from the LEF view and the pin order
-file of the frozen build.
+The outline was fixed at RTL freeze from the measured cell area, and the
+plan, section Floorplan, gives it: a bounding box of 3,380.54 x 2,600.32 um
+with the notch from x 2,028.60 um and y 1,430.72 um. The top should take the
+pin positions from the LEF view and the pin order files of the frozen build.
 
 The notch and the FFT engine
 ----------------------------

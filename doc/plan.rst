@@ -538,6 +538,38 @@ Clocking
   budgets are in the interface specification, section Ports, and the drivers
   and loads assumed at the ports are in the integration notes.
 
+Clock trees
+~~~~~~~~~~~
+
+clk_core enters on the west edge in the middle band and runs along that band
+to a hub in the corridor. Chains of equal depth leave the hub for 24 taps,
+which share the registers of the bands, the corridor and the arm by weight.
+Below a tap each register sits behind an upper buffer, its clock gate or a
+small buffer, a middle buffer and a leaf buffer. The small buffer stands in
+for the gate's delay, so gated registers, free registers and the 28 SRAM
+clock pins arrive alike. A gate is copied until each copy clocks one compact
+group of registers. Taps near the hub get extra buffers until their mean
+arrival is within half a buffer of the latest tap. clk_reg has 153 registers
+in the south band and gets its tree from the tree builder.
+
+We hold the routed trees to these budgets at ss_100C_1v60, measured on the
+register clock pins. The skew budget is a tenth of each period. The insertion
+delay budgets leave the top room to balance the FFT engine and the register
+port's master against the block with a tree of about the same depth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion delay
+     - Skew (spread of arrivals)
+   * - clk_core
+     - at most 7.0 ns
+     - at most 0.94 ns
+   * - clk_reg
+     - at most 3.0 ns
+     - at most 2.5 ns
+
 The two clocks meet only in the CTRL rounds, the coefficient access
 handshake, the status bits and the synchronized resets. Requests,
 acknowledges, status bits and resets pass through synchronizer wrappers, and
@@ -572,26 +604,45 @@ standard cells, taps and macros over the L-shaped core.
 Sizes
 ~~~~~
 
-The outline follows from the areas.
+The outline follows from the areas, and it was fixed at RTL freeze.
 
 - The macros take 14 x 479.78 x 397.5 um = 2.67 mm2.
-- Until RTL freeze the standard cells and taps are taken as the synthesized
-  cell area times 1.43. Scan flops, repair and taps give about 1.36 at
-  placement, and the clock tree with its repair adds about 5%. At freeze the
-  measured placed area replaces the estimate once, and the outline stays as
-  it is from then on.
-- At 55% the L-shaped core must hold the cells, taps and macros over 0.55.
-  For Placement 1 this was (1.00 + 2.67) / 0.55 = 6.68 mm2.
-- The L is W x H less the notch, 0.82 WH. With W = 1.3H this is 1.066 H^2,
-  so H = 2,503 um without margins.
+- Until freeze the standard cells and taps were taken as the synthesized cell
+  area times 1.43. At freeze the measured area replaced that estimate once.
+  We took the routed area of route-3, the last layout before freeze, because
+  it includes the clock tree and the repair: 1,135,527 um2 of cells and
+  65,788 um2 of taps, 1,201,315 um2 in all. The tree and its repair added 26%
+  to the placed area there, far more than the 5% that the estimate allowed.
+- At 55% the L-shaped core must hold (1.201 + 2.670) / 0.55 = 7.04 mm2.
+- The L is W x H less the notch, 0.82 WH. With W = 1.3H this is 1.066 H^2.
 - The core is inset from the die by 30 sites (13.8 um) across and 5 rows
   (13.6 um) up and down on every edge, the notch edges too. Height and notch
   corner are rounded up to whole rows (2.72 um) and width to whole sites
-  (0.46 um).
+  (0.46 um). Solving for the inset L core gives H = 2,599.2 um before
+  rounding.
 
-Placement 1 used a die of 3,295.90 x 2,535.04 um (aspect 1.300), with the
-notch from x 1,977.54 to 3,295.90 and from y 1,395.36 to 2,535.04. Its
-L-shaped core is about 6.69 mm2.
+.. list-table:: Frozen outline
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Bounding box W x H
+     - 3,380.54 x 2,600.32 um (aspect 1.300)
+   * - Bounding box area
+     - 8,790,486 um2
+   * - Notch
+     - x from 2,028.60 to 3,380.54 um, y from 1,430.72 to 2,600.32 um
+   * - L-shaped die area
+     - 7,209,257 um2
+   * - L-shaped core area
+     - 7,046,288 um2 (rows)
+   * - Cells and taps at freeze
+     - 1,201,315 um2 (route-3)
+
+The flow computes this outline from the frozen area in its floorplan
+settings, and the floorplan check holds the frozen area, with the macros, to
+55% of the core within half a point. It also holds the placed utilization at
+or below 58% and the routed utilization within 3 points of 55%.
 
 .. list-table::
    :header-rows: 1
@@ -608,16 +659,18 @@ L-shaped core is about 6.69 mm2.
      - 66,083
      - 0.89 mm2
      - 54%
-   * - Routed run
-     - about 78,000
-     - 1.08 mm2
-     - 57%
+   * - route-3, outline before freeze
+     - 79,368
+     - 1.14 mm2
+     - 58.1%
+   * - route-4, frozen outline
+     - 79,106
+     - 1.14 mm2
+     - 55.1%
 
-Utilization counts cells, taps and macros over the L-shaped core. The routed
-run used an outline derived by the same rules from a slightly smaller
-netlist, with a core of 6.66 mm2. Its repair added more than the factor 1.43
-allows for, which is why it stands above 55%. The floorplan check holds the
-placed utilization within 3 points of 55%.
+Utilization counts cells, taps and macros over the L-shaped core, and the
+cell area leaves out taps, fill and macros. Before freeze the outline was
+derived by the same rules from the estimate, with a core of 6.66 mm2.
 
 A rectangle with the notch closed would cover the FFT engine's site in the
 hand-off views and give 45% utilization, so it is no fallback. The die is
@@ -636,18 +689,18 @@ Regions
      - y (um)
      - Contents
    * - West column
-     - 0 to about 1,600
-     - 0 to 2,535
+     - 0 to 1,813
+     - 0 to 2,600
      - four quad rows of three macros, five bands of lanes, input commutator
        and register block in the south band
    * - Corridor
-     - about 1,600 to 1,978
-     - 0 to 2,535
+     - 1,813 to 2,029
+     - 0 to 2,600
      - lane outputs toward the permutation buffer, channel data toward the
        south edge, FFT return input registers
    * - South-east arm
-     - 1,978 to 3,296
-     - 0 to 1,395
+     - 2,029 to 3,381
+     - 0 to 1,431
      - permutation buffer, reorder banks, channel output stage
 
 The filter is built as four quads. Quad c holds delay-line banks 7 - 2c and
@@ -658,14 +711,15 @@ and 2c + 9 on the port 1 side.
 West column
 ~~~~~~~~~~~
 
-- A row is three macros with channels of about 35 um west of the first macro
-  and between macros. That is 3 x 479.78 + 3 x 35 = 1,544 um, and we allow
-  about 1,600 um so that the east macro's side pins also have room before the
-  corridor.
-- Bands of about 180 um separate the rows, with one more band at each of the
-  south and north edges, so 4 x 397.5 + 5 x 183.6 = 2,508 um fills the core
-  height of Placement 1. No macro row touches the south or north edge,
-  because both long edges carry pins.
+- A row is three macros with channels of 120 um west of the first macro and
+  between macros, for the side pins and the wires that cross the rows. That
+  is 3 x 479.78 + 3 x 120 = 1,799 um from the core's west edge, which leaves
+  a corridor of about 200 um before the notch's west-facing edge.
+- Bands of about 190 um separate the rows, with one more band at each of the
+  south and north edges. The south band is 60 um taller and the north band
+  60 um lower than an even share, because the south band also holds the
+  input commutator and the register block. No macro row touches the south or
+  north edge, because both long edges carry pins.
 - Orientations are R0, MX, MY and R180 only, never rotated, since the
   long-edge pins are on met4. In a row the macros alternate R0 and MY (or MX
   and R180), so that facing side-pin groups share one channel.

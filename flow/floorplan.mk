@@ -5,8 +5,8 @@ export FLOORPLAN_UTILIZATION = 0.55
 # Final cells and taps over synthesized cells: scan flops and taps give 1.36 at
 # placement, and the clock tree with its repair about 5% more.
 export FLOORPLAN_CELL_GROWTH = 1.43
-# Placed cell area in um2, written in at RTL freeze to fix the outline.
-export FLOORPLAN_CELL_AREA =
+# Cells and taps of route-3 in um2, written in at RTL freeze to fix the outline.
+export FLOORPLAN_CELL_AREA = 1201315
 
 # The flow's setup repair before placement would buffer and resize on wire-load
 # guesses, the SRAM address drivers among them. It only strips the synthesis
