@@ -18,7 +18,7 @@ ORIENTATIONS = {"N", "S", "FN", "FS"}
 SIGNAL_LAYERS = ["li1", "met1", "met2", "met3", "met4"]
 CORE_CHAINS = 16
 BALANCE = 1.10
-PASS_THROUGH = re.compile(r"sky130_fd_sc_hd__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*|inv|clkinv)_\d+$")
+PASS_THROUGH = re.compile(r"sky130_fd_sc_hd__(buf|bufbuf|bufinv|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*|inv|clkinv)_\d+$")
 
 EDGE_OF_PORT = [
     (r"fft_tx_", "notch south-facing"),
