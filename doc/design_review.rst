@@ -18,7 +18,7 @@ reviewed in the same way and added here.
 The RTL as built changed the lane arithmetic, the read path of the stride
 permutation, the buffers of the reverse commutator, the control word
 crossing, the coefficient read-back, the register port's input registers, the
-tied SRAM address pins and the address drivers. We reviewed these changes by
+tied SRAM address pins and the address drivers. These changes were reviewed by
 reading the changed RTL against the specification and the interface
 specification in the same three passes, with each case worked cycle by cycle.
 The plan now describes the design as built.
@@ -183,7 +183,9 @@ The Status column says whether each covering test or run has been run.
        which holds two lanes, and the sample and register pins open into it.
      - the placement run (cell density per band), the routed run
        (global-route overflow)
-     - band density 50% to 58% in placement-1; detailed routing ends with no violation
+     - band density 50% to 58% in placement-1; on route-4 global route
+       leaves 359 tracks of overflow in the corridor below the notch's
+       corner, and detailed routing ends with no violation
    * - R12
      - A rectangle with the notch closed gives 45% utilization against 55%,
        and its hand-off view covers the FFT engine's site.
@@ -193,9 +195,9 @@ The Status column says whether each covering test or run has been run.
        seen.
      - the early sign-off run on the trial floorplan, the floorplan check
        script (utilization of the L-shaped core)
-     - floorplan check passes (54.2% placed, 57.5% routed on the L core),
-       and the early run on the placed DEF of route-3 ends PARTIAL with no
-       failed item
+     - floorplan check passes on the frozen outline of route-4 (51.5%
+       placed, 55.1% routed on the L core), and the early run on the placed
+       DEF of route-3 ends PARTIAL with no failed item
    * - R13
      - With a toggle for the control word and both sides reset to 0, an even
        number of CTRL writes leaves the toggle at the core's last-seen value.

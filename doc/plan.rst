@@ -534,6 +534,8 @@ Clocking
   the typical corner.
 - SRAM paths carry the further 10% derate of section Memories and bank
   mapping.
+- The block is one flat level, so sign-off times it whole and there is no
+  timing across a hierarchy to script.
 - Port budgets count from the mean clock arrival at the port registers. The
   budgets are in the interface specification, section Ports, and the drivers
   and loads assumed at the ports are in the integration notes.
@@ -609,7 +611,7 @@ The outline follows from the areas, and it was fixed at RTL freeze.
 - The macros take 14 x 479.78 x 397.5 um = 2.67 mm2.
 - Until freeze the standard cells and taps were taken as the synthesized cell
   area times 1.43. At freeze the measured area replaced that estimate once.
-  We took the routed area of route-3, the last layout before freeze, because
+  The routed area of route-3, the last layout before freeze, was taken because
   it includes the clock tree and the repair: 1,135,527 um2 of cells and
   65,788 um2 of taps, 1,201,315 um2 in all. The tree and its repair added 26%
   to the placed area there, far more than the 5% that the estimate allowed.

@@ -61,7 +61,6 @@ macros over the L-shaped core.
      - 0
      - 1,095,725
      - 57.5%
-
    * - route-3
      - 7a2b7b3
      - routed, GDS, sign-off timing checks
@@ -72,6 +71,16 @@ macros over the L-shaped core.
      - 0 (router); DRC not run
      - 1,135,527
      - 58.1%
+   * - route-4
+     - 7a2b7b3, frozen at 09b41b9
+     - routed, GDS, views, whole sign-off run from a clean checkout
+     - +0.726
+     - 0
+     - +0.092
+     - 359 tracks left by global route, closed by detailed route
+     - 0
+     - 1,139,764
+     - 55.1%
 
 Records:
 
@@ -82,6 +91,8 @@ Records:
 - route-2.rst, the whole sign-off run on the layout of commit 7a2b7b3
 - route-3.rst, the layout of the committed flow, its timing checks and the
   global-route overflow trials
+- route-4.rst, RTL freeze, the frozen outline and the whole sign-off run
+  from a clean checkout
 
-The picture of route-2 is in images/. Short report excerpts stand in the
+The picture of route-4, drawn from its GDS, is in images/. Short report excerpts stand in the
 records themselves.
