@@ -22,7 +22,9 @@ derived in the plan, section Floorplan. The block keeps nothing in it. The FFT e
 face the block across the notch's two inner edges.
 
 - FFT send (fft_tx_*) pins are on the notch's south-facing edge, from the
-  inner corner eastward, above the block's permutation buffer.
+  inner corner eastward, above the block's permutation buffer. They stand
+  16.56 um apart and cover most of the edge, with fft_tx_a and fft_tx_b
+  paired bit by bit.
 - FFT return (fft_rx_*) pins are on the lower part of the notch's
   west-facing edge, next to the inner corner.
 

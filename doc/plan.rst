@@ -738,7 +738,9 @@ South-east arm and pins
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 - The permutation buffer runs along the notch's south-facing edge, from the
-  inner corner eastward, under the FFT send pins.
+  inner corner eastward, under the FFT send pins. The send pins are spread
+  over most of that edge, with fft_tx_a and fft_tx_b paired bit by bit, so
+  that the buffer's read muxes do not all converge on one stretch of it.
 - The two reorder banks sit below it, with port 0 facing up toward the FFT
   return path and port 1 facing down toward the channel output pins on the
   south edge.
@@ -757,7 +759,11 @@ Power and routing
 
 - The standard cells have met1 rails.
 - Vertical met4 straps run over the standard-cell areas (the bands, the
-  channels, the corridor and the arm).
+  channels, the corridor and the arm), one VDD and one VSS strap in every
+  54.28 um. Each strap with its via stacks down to the rails takes vertical
+  routing tracks, and the corridor at the notch's corner is short of them,
+  so the pitch is twice that of the first layouts. At the first pitch the
+  drop was 0.04% of the supply (route-4).
 - Horizontal met5 straps cover the whole L. They are the block's supply pins,
   where the SoC's straps land. They cross the macros and reach the macros'
   met4 vccd1 and vssd1 pins through via4.

@@ -73,14 +73,20 @@ place_pin_row $channel_pins met2 [expr {$arm_middle - [llength $channel_pins] * 
 # NOTCH EDGES
 
 # FFT send on the notch's south-facing edge from the inner corner eastward,
-# FFT return on its west-facing edge from the inner corner upward. The router
+# FFT return on its west-facing edge from the inner corner upward. The send
+# pins pair fft_tx_a and fft_tx_b bit by bit, since both read the same bit of
+# the buffer, and spread over most of the edge, so that the read muxes do not
+# all converge on one stretch of it. The router
 # takes the notch for an obstruction, so these pins stand 0.6 um
 # inside the notch's edges, where the FFT's wires reach them.
 set notch_x [dict get $shape notch_x]
 set notch_y [dict get $shape notch_y]
 set notch_gap 0.6
-set send_pins [concat fft_tx_valid fft_tx_last fft_tx_ready [bus fft_tx_a 36] [bus fft_tx_b 36]]
-place_pin_row $send_pins met2 [expr {$notch_x + 20.0}] [expr {$notch_y - 0.5 - $notch_gap}] 5.52 0
+set send_pins [list fft_tx_valid fft_tx_last fft_tx_ready]
+foreach a_bit [bus fft_tx_a 36] b_bit [bus fft_tx_b 36] {
+  lappend send_pins $a_bit $b_bit
+}
+place_pin_row $send_pins met2 [expr {$notch_x + 20.0}] [expr {$notch_y - 0.5 - $notch_gap}] 16.56 0
 
 set return_pins [concat fft_rx_valid fft_rx_last fft_rx_ready [bus fft_rx_a 32] [bus fft_rx_b 32]]
 place_pin_row $return_pins met3 [expr {$notch_x - 0.5 - $notch_gap}] [expr {$notch_y + 20.0}] 0 2.72
