@@ -1,0 +1,91 @@
+Verification
+============
+
+What checks the function of impatiens-pfb, and what those checks leave
+open. The coverage figures come from the sign-off run on route-4
+(runs/route-4.rst), and the mutants' report lines from a run of the
+mutants check alone on the same RTL.
+
+Testbench
+---------
+
+One self-checking testbench drives the block at its ports and compares
+what comes out with its own model of the filter bank and the reverse
+commutator (the package pfb_model). It does not reach inside the block.
+It runs nine times, once for each of these plusargs: workload,
+backpressure with seeds 1 and 2, coefficients, resets, reset_sweep,
+control_reset, fft_return and frames. A run passes when its last line is
+BENCH PASS.
+
+- The sign-off command builds the bench in its own simulator and runs all
+  nine (checks bench, coverage, mutants), and runs them again on the
+  synthesized and the routed netlists (check gatesim).
+- ``make bench-sim`` runs the same nine in the project's four-state
+  simulator, and ``make bench-l8`` runs them on a top with eight lanes
+  (132 cycles a frame).
+- ``make bench-xcheck`` is a short four-state run in which no control
+  output may be unknown once both resets have acted. ``make
+  bench-xcheck-fault`` runs it on a top with one output left undriven, and
+  passes only if the check then fails.
+
+The RTL also holds three assertions on the lanes: every accumulator update
+follows a read address load within 8 cycles, every load is followed by an
+update, and all lanes accumulate in the same cycles. They act in the
+simulators' runs. Sign-off draws and runs its mutants without them.
+
+Coverage
+--------
+
+The nine runs together reach 100% of the RTL's lines and 99.6% of its
+branches (sign-off's coverage check, limits 90% and 90%). The check runs in
+CI on every landing.
+
+Mutants
+-------
+
+Sign-off's mutants check draws 30 mutants over all modules and 20 in the
+control logic. The bench catches 30 of 30 and 18 of 20 (limits 85% and
+70%). The check set aside 23 draws by its own rule and drew others in their
+place, each set-aside one changing only an SRAM's idle pins, unused reads or
+order of words, or scan mode, and it proved one draw equivalent. Two
+control mutants survive::
+
+   survivor 100 (control): rtl/pfb_filter_lane.sv:252: g_lane[7].u_lane.rows_valid stuck at 1
+     in 'rows_valid && rows_last', in the logic of g_lane[7].u_lane.sum_ready
+   survivor 105 (control): rtl/pfb_filter_lane.sv:241: g_lane[2].u_lane.transport_valid is never reset
+
+The check's proof did not show either of them equivalent. By reading the
+RTL, neither can change a port:
+
+- ``rows_last`` follows the sequencer's tap count, which reaches its last
+  tap only while a frame is computed, when ``rows_valid`` is high anyway.
+  Only a core reset that falls within a few cycles of a branch's last tap
+  leaves a last flag in the pipeline, which has no reset. Mutant 100 then
+  lets the lane load one entry of the frame buffer after the reset.
+- Mutant 105 keeps lane 2's ``transport_valid`` over a core reset, so the
+  lane accumulates one cycle after the release, and with a last flag in
+  the pipeline it also loads one entry of the frame buffer.
+- A core reset starts the delay-line clear, which lasts 256 cycles, and no
+  half of the frame buffer is sent before a frame has written all 64 of its
+  entries. Every entry that such a load touches is written again before it
+  can reach the FFT port, and the lane's accumulator restarts at each
+  branch's first tap.
+
+So a test at the ports cannot catch them, and the testbench may not look
+inside the block. The assertion that all lanes accumulate in the same
+cycles would flag mutant 105 after a core reset during a frame, but the
+check runs without assertions. This reading has not been proved.
+
+Checks of the netlists
+----------------------
+
+- Equivalence: the synthesized netlist and the routed and filled layout's
+  netlist are each proved equal to the RTL, with scan_en held at 0 (``make
+  equivalence_synth``, ``make equivalence_layout``). ``make
+  equivalence_bad`` swaps one gate and passes only if the proof then fails.
+- Scan: ``make scan_shift_sim`` shifts a pattern through each of the 17
+  chains of the routed netlist in the four-state simulator, with zero-delay
+  cells, and checks every chain's length and the pattern at scan_out.
+  ``make scan_shift_sim_bad`` swaps two connections of one chain and passes
+  only if that chain alone then fails. CI runs both on the routed stage,
+  which differs from the final netlist only by fill cells.
