@@ -12,6 +12,7 @@ FILL = re.compile(r"sky130_fd_sc_hd__fill_\d+$")
 ASPECT = 1.3
 NOTCH_WIDTH_SHARE = 0.4
 NOTCH_HEIGHT_SHARE = 0.45
+SEND_START_LIMIT = 40.0
 SRAM = "sky130_sram_1kbyte_1rw1r_32x256_8"
 SRAM_COUNT = 14
 ORIENTATIONS = {"N", "S", "FN", "FS"}
@@ -338,12 +339,16 @@ def main():
     south_band_top = min(sram_bottoms) if sram_bottoms else 0
     late = [n for n, p in design["pins"].items() if re.match(r"(smp_|reg_)", n) and p["y"] is not None and p["y"] > south_band_top]
     report.item(not late, "south band pins", f"{len(late)} sample or register pins above the south band {late[:3]}")
-    corner_x = notch_x + (width - notch_x) / 2
-    corner_y = notch_y + (height - notch_y) / 2
-    far = [n for n, p in design["pins"].items()
-           if (n.startswith("fft_tx_") and p["x"] is not None and p["x"] > corner_x)
-           or (n.startswith("fft_rx_") and p["y"] is not None and p["y"] > corner_y)]
-    report.item(not far, "notch pins", f"{len(far)} FFT pins in the outer half of their edge {far[:3]}")
+    # FFT return in the lower half of its edge, FFT send from the inner corner
+    middle_y = notch_y + (height - notch_y) / 2
+    high = [n for n, p in design["pins"].items()
+            if n.startswith("fft_rx_") and p["y"] is not None and p["y"] > middle_y]
+    report.item(not high, "return pins", f"{len(high)} FFT return pins in the upper half of their edge {high[:3]}")
+    send_x = [micron(p["x"]) for n, p in design["pins"].items() if n.startswith("fft_tx_") and p["x"] is not None]
+    send_start = min(send_x) if send_x else None
+    report.item(send_start is not None and abs(send_start - micron(notch_x)) <= SEND_START_LIMIT, "send pins",
+                f"first FFT send pin at x = {send_start} um, at most {SEND_START_LIMIT} um from the inner corner "
+                f"at {micron(notch_x)} um")
 
     # Macros
     srams = {n: c for n, c in design["components"].items() if c["master"] == SRAM}

@@ -16,7 +16,11 @@ COMPONENTS 4 ;
     - u_loose sky130_fd_sc_hd__inv_2 ;
 END COMPONENTS
 
-PINS 4 ;
+PINS 5 ;
+    - fft_rx_valid + NET fft_rx_valid + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER met3 ( -500 -150 ) ( 500 150 )
+        + PLACED ( 599400 900000 ) N ;
     - fft_tx_valid + NET fft_tx_valid + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER met3 ( -500 -150 ) ( 500 150 )
