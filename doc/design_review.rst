@@ -82,7 +82,7 @@ The Status column says whether each covering test or run has been run.
        Port 1 is driven from both long edges.
      - the routed run (no unconnected macro pin), the floorplan check script
        (macro orientation)
-     - routed runs route-1 and route-2: no unconnected SRAM pin (LVS and the router clean); floorplan check passes
+     - routed runs route-1, route-2, route-4 and route-5: no unconnected SRAM pin (LVS and the router clean); floorplan check passes
    * - R2
      - After reset the block is disabled, so no frame and no reserved slot
        comes, and the first coefficient write never completes. ENABLE can
@@ -127,7 +127,8 @@ The Status column says whether each covering test or run has been run.
        fft_tx_ready steers only the skid. Every port has a flop at its pin.
      - the placement run and the routed run (setup slack on fft_tx at ss,
        frozen and ECO)
-     - met: setup slack at ss on every path, +0.500 ns worst, in route-2
+     - met: setup slack at ss on every path, +0.881 ns worst, in route-5
+       (fft_tx paths not reported apart)
    * - R6
      - The plan listed the SRAM address slew limit of 0.04 ns as an
        exception, but a strong inverter at the pin gives 0.027 to 0.038 ns
@@ -138,7 +139,7 @@ The Status column says whether each covering test or run has been run.
        wmask0 is tied high.
      - the electrical check (no slew item on an SRAM address pin, frozen and
        ECO)
-     - met: address pins at 0.0382 ns at worst in route-2 (estimate, typical SRAM view); electrical check shows no SRAM address item
+     - met: address pins at 0.0383 ns at worst in route-5 (estimate, typical SRAM view); electrical check shows no SRAM address item
    * - R7
      - At full rate the last branches of frame f reach the permutation buffer
        inside frame f + 1. Taking the half or the swap from the sequencer's
@@ -183,9 +184,10 @@ The Status column says whether each covering test or run has been run.
        which holds two lanes, and the sample and register pins open into it.
      - the placement run (cell density per band), the routed run
        (global-route overflow)
-     - band density 50% to 58% in placement-1; on route-4 global route
-       leaves 359 tracks of overflow in the corridor below the notch's
-       corner, and detailed routing ends with no violation
+     - band density 50% to 58% in placement-1; on route-5 global route
+       leaves 140 tracks of overflow (359 on route-4), at the channel mouths
+       and in the corridor below the notch's corner, and detailed routing
+       ends with no violation
    * - R12
      - A rectangle with the notch closed gives 45% utilization against 55%,
        and its hand-off view covers the FFT engine's site.
@@ -195,7 +197,7 @@ The Status column says whether each covering test or run has been run.
        seen.
      - the early sign-off run on the trial floorplan, the floorplan check
        script (utilization of the L-shaped core)
-     - floorplan check passes on the frozen outline of route-4 (51.5%
+     - floorplan check passes on the frozen outline of route-5 (51.6%
        placed, 55.1% routed on the L core), and the early run on the placed
        DEF of route-3 ends PARTIAL with no failed item
    * - R13

@@ -669,6 +669,10 @@ or below 58% and the routed utilization within 3 points of 55%.
      - 79,106
      - 1.14 mm2
      - 55.1%
+   * - route-5, frozen outline
+     - 79,096
+     - 1.14 mm2
+     - 55.1%
 
 Utilization counts cells, taps and macros over the L-shaped core, and the
 cell area leaves out taps, fill and macros. Before freeze the outline was
@@ -762,8 +766,9 @@ Power and routing
   channels, the corridor and the arm), one VDD and one VSS strap in every
   54.28 um. Each strap with its via stacks down to the rails takes vertical
   routing tracks, and the corridor at the notch's corner is short of them,
-  so the pitch is twice that of the first layouts. At the first pitch the
-  drop was 0.04% of the supply (route-4).
+  so the pitch is twice that of the first layouts. The drop is 0.048% on
+  VDD and 0.056% on VSS (route-5), against 0.039% and 0.036% at the first
+  pitch (route-4).
 - Horizontal met5 straps cover the whole L. They are the block's supply pins,
   where the SoC's straps land. They cross the macros and reach the macros'
   met4 vccd1 and vssd1 pins through via4.

@@ -119,7 +119,10 @@ to GDS and the hand-off views, ran every CI check with its bad input, and
 then the whole sign-off run, in 43 minutes all told. The sign-off checks
 run side by side, and DRC, at 1,907 s (32 minutes), set the run's length.
 Its final DEF and netlist are byte for byte those of the working tree's
-build. The run ended in SIGNOFF PASS and wrote runs/signoff.csv::
+build. The run ended in SIGNOFF PASS and wrote runs/signoff.csv. The same
+command in a clean checkout of commit 8aff462, which adds only the layout
+picture, repeated the verdict and every figure of runs/signoff.csv on
+another build machine, in 41 minutes. The first run's lines::
 
    PASS  slack        45 of 45 items passed, 326 s
    PASS  electrical   19 of 19 items passed, 320 s

@@ -81,6 +81,16 @@ macros over the L-shaped core.
      - 0
      - 1,139,764
      - 55.1%
+   * - route-5
+     - 7a2b7b3, frozen at 09b41b9
+     - routed, GDS, views, whole sign-off run from a clean checkout
+     - +0.881
+     - 0
+     - +0.092
+     - 140 tracks left by global route, closed by detailed route
+     - 0
+     - 1,137,257
+     - 55.1%
 
 Records:
 
@@ -93,6 +103,8 @@ Records:
   global-route overflow trials
 - route-4.rst, RTL freeze, the frozen outline and the whole sign-off run
   from a clean checkout
+- route-5.rst, the met4 strap pitch and the FFT send pins, which cut the
+  global-route overflow, and the whole sign-off run on that layout
 
-The picture of route-4, drawn from its GDS, is in images/. Short report excerpts stand in the
+The picture of route-5, drawn from its GDS, is in images/. Short report excerpts stand in the
 records themselves.

@@ -2,16 +2,16 @@ name,figure,value
 impatiens_pfb,bench_frame_cycles,68
 impatiens_pfb,bench_workload_end_ns,175369
 impatiens_pfb,bench_workload_start_ns,131628
-impatiens_pfb,cell_area_um2,1.13976e+06
+impatiens_pfb,cell_area_um2,1.13726e+06
 impatiens_pfb,core_area_um2,8.62752e+06
 impatiens_pfb,die_area_um2,8.79049e+06
-impatiens_pfb,excepted_endpoints,1688
+impatiens_pfb,excepted_endpoints,1684
 impatiens_pfb,exceptions,10
-impatiens_pfb,hold_slack_ns,0.091819
+impatiens_pfb,hold_slack_ns,0.092337
 impatiens_pfb,max_delays_ns,49.4117
 impatiens_pfb,period_ns,9.4117
-impatiens_pfb,power_mw,306.412
-impatiens_pfb,setup_slack_ns,0.725578
+impatiens_pfb,power_mw,304.946
+impatiens_pfb,setup_slack_ns,0.881046
 impatiens_pfb,synth_cells,55812
-impatiens_pfb,timed_endpoints,84405
-impatiens_pfb,wire_length_um,7.28122e+06
+impatiens_pfb,timed_endpoints,84367
+impatiens_pfb,wire_length_um,7.1595e+06
