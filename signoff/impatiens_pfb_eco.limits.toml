@@ -1,6 +1,6 @@
 kind = "block"
 kit = "sky130hd"
-cells = 176000
+cells = 176000  # a ceiling, twice the planned size of about 88,000 placed cells
 
 [limits]
 ir_drop_pct = 3.0
@@ -84,3 +84,10 @@ load_ff = 20
 [[goal]]
 figure = "bench_frame_cycles"
 max = 68
+
+# Outline fixed at RTL freeze: the L-shaped die of 3,380.54 x 2,600.32 um,
+# whose bounding box is 8,790,486 um2.
+[[goal]]
+figure = "die_area_um2"
+min = 8790000
+max = 8791000
