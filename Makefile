@@ -283,4 +283,5 @@ check_floorplan_bad:
 include tools/equivalence.mk
 include tb/bench.mk
 include checks.mk
+include eco.mk
 include tools/scan.mk

@@ -7,13 +7,14 @@ LAST_STAGE ?= 5_route
 LAST_ODB ?= $(RESULTS)/5_route.odb
 ROUTED ?= 1
 ROUTER_REPORT ?= $(FLOW_DIR)/reports/sky130hd/impatiens_pfb/base/5_route_drc.rpt
+CHECK_RC_DIR ?= $(FLOW_HOME)/platforms/sky130hd
 
 SLOW_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 FAST_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 
-.PHONY: function early stage_checks stage_checks_bad check_clocks check_clocks_bad ci signoff
+.PHONY: frozen_ci function early stage_checks stage_checks_run stage_checks_bad check_clocks check_clocks_bad ci signoff
 
 # FUNCTION: lock, design, bench, coverage and mutants by the sign-off command
 function:
@@ -25,13 +26,16 @@ early: $(STAMPS)/3_5_place_dp.sha256
 
 # THE LAST STAGE AGAINST THE PENDING LIST
 stage_checks: route
+	$(MAKE) --no-print-directory stage_checks_run
+
+stage_checks_run:
 	mkdir -p $(CHECK_DIR)
 	CHECK_STAGE=$(LAST_STAGE) CHECK_CORNER=slow CHECK_LIBS="$(SLOW_LIBS)" CHECK_ODB=$(LAST_ODB) \
 	  CHECK_SDC=constraints/impatiens_pfb_func.sdc CHECK_SUMMARY=$(CHECK_DIR)/stage_slow.txt \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd $(STAGE_CHECK_COMMAND) > $(CHECK_DIR)/stage_slow.log 2>&1
+	  PLATFORM_DIR=$(CHECK_RC_DIR) $(STAGE_CHECK_COMMAND) > $(CHECK_DIR)/stage_slow.log 2>&1
 	CHECK_STAGE=$(LAST_STAGE) CHECK_CORNER=fast CHECK_LIBS="$(FAST_LIBS)" CHECK_ODB=$(LAST_ODB) \
 	  CHECK_SDC=constraints/impatiens_pfb_func.sdc CHECK_SUMMARY=$(CHECK_DIR)/stage_fast.txt \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd $(STAGE_CHECK_COMMAND) > $(CHECK_DIR)/stage_fast.log 2>&1
+	  PLATFORM_DIR=$(CHECK_RC_DIR) $(STAGE_CHECK_COMMAND) > $(CHECK_DIR)/stage_fast.log 2>&1
 	python3 scripts/check_stage.py --pending signoff/pending $(if $(ROUTED),--routed --drc-report $(ROUTER_REPORT)) \
 	  $(CHECK_DIR)/stage_slow.txt $(CHECK_DIR)/stage_fast.txt
 
@@ -55,14 +59,20 @@ check_clocks_bad:
 	  echo "check_clocks rejected the bad report, as it must"; \
 	fi
 
-# CI: everything that runs on every landing
-ci: tools_present function bench-l8 bench-xcheck bench-xcheck-fault synth place early check_floorplan check_floorplan_bad \
+# CI: everything that runs on every landing, the frozen level first
+ci: frozen_ci
+	$(MAKE) --no-print-directory eco_ci
+
+frozen_ci: tools_present function bench-l8 bench-xcheck bench-xcheck-fault synth place early check_floorplan check_floorplan_bad \
   route check_floorplan_routed check_clocks check_clocks_bad stage_checks stage_checks_bad equivalence_synth equivalence_layout equivalence_bad
 	$(MAKE) --no-print-directory SCAN_STAGE=5_route scan_shift_sim scan_shift_sim_bad
 
-# SIGN-OFF: the whole level from the RTL to GDS, the sign-off command, and the
-# project's own checks of what the command does not measure
+# SIGN-OFF: both levels from the RTL to GDS, the sign-off command on each, and
+# the project's own checks of what the command does not measure. The ECO
+# level is judged after the frozen design's run.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: final views pin_order ci
+signoff: final views pin_order frozen_ci
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/impatiens_pfb
+	$(MAKE) --no-print-directory eco_ci
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/impatiens_pfb_eco

@@ -78,7 +78,7 @@ def statements(lines):
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "die": None, "units": None, "routed": set()}
+    design = {"components": {}, "pins": {}, "nets": {}, "special": {}, "rows": [], "die": None, "units": None, "routed": set()}
     with open(path) as handle:
         lines = handle.read().splitlines()
     section = None
@@ -133,6 +133,10 @@ def parse_section(design, section, body):
             design["nets"][name] = connections
             for layer in re.findall(r"(?:ROUTED|NEW)\s+(\S+)", statement):
                 design["routed"].add(layer)
+        elif section == "SPECIALNETS":
+            wiring = re.split(r"\+ (?:ROUTED|FIXED|COVER|SHIELD)\b", statement, maxsplit=1)
+            segments = re.split(r"\s+NEW\s+", wiring[1].rstrip(" ;")) if len(wiring) > 1 else []
+            design["special"][name] = sorted(" ".join(segment.split()) for segment in segments)
 
 
 # GEOMETRY
@@ -231,12 +235,34 @@ def trace_chains(design, report):
 
 # CHECKS
 
+def compare_frozen(design, frozen, report):
+    """The macros and the power grid against the frozen layout, for the ECO."""
+    srams = {n: c for n, c in frozen["components"].items() if c["master"] == SRAM}
+    moved = [n for n, c in srams.items()
+             if n not in design["components"]
+             or any(design["components"][n][key] != c[key] for key in ("master", "x", "y", "orient", "status"))]
+    report.item(len(srams) == SRAM_COUNT and not moved, "frozen macros",
+                f"{len(moved)} of {len(srams)} SRAMs differ from the frozen layout {moved[:3]}")
+    grid = [n for n in frozen["special"] if n in ("VDD", "VSS")]
+    changed = []
+    for name in grid:
+        before, after = frozen["special"][name], design["special"].get(name, [])
+        if before != after:
+            extra = sorted(set(after) - set(before))
+            gone = sorted(set(before) - set(after))
+            changed.append(f"{name}: {len(gone)} shapes gone {gone[:1]}, {len(extra)} new {extra[:1]}")
+    shapes = sum(len(frozen["special"][name]) for name in grid)
+    report.item(len(grid) == 2 and shapes > 0 and not changed, "frozen grid",
+                f"{len(changed)} of {len(grid)} supply nets differ in {shapes} frozen shapes {changed[:2]}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", nargs="+", required=True)
     parser.add_argument("--routed", action="store_true")
+    parser.add_argument("--frozen", help="the frozen layout's DEF, whose macros and grid must stand unchanged")
     arguments = parser.parse_args()
     report = Report()
 
@@ -357,6 +383,8 @@ def main():
     report.item(not turned, "SRAM orientation", f"{len(turned)} not R0, MX, MY or R180 {turned[:3]}")
     loose = [n for n, c in srams.items() if c["status"] != "FIXED"]
     report.item(not loose, "SRAM status", f"{len(loose)} not fixed {loose[:3]}")
+    if arguments.frozen:
+        compare_frozen(design, read_def(arguments.frozen), report)
 
     # Scan chains
     chains = trace_chains(design, report)
