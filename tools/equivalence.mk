@@ -53,3 +53,38 @@ equivalence_layout: $(STAMPS)/$(EQUIVALENCE_STAGE).sha256
 equivalence_bad: equivalence_synth
 	$(call equivalence_inputs,bad,$(NETLIST),--swap-gate sky130_fd_sc_hd__nand2_1 sky130_fd_sc_hd__nor2_1)
 	$(call equivalence_run,bad,different)
+
+# ECO NETLIST
+
+# The ECO's final netlist against the RTL, and against the frozen layout's
+# final netlist standing as the golden design.
+ECO_NETLIST_DIR = $(EQUIVALENCE_DIR)/netlists
+ECO_NETLIST = $(ECO_NETLIST_DIR)/eco.v
+FROZEN_NETLIST = $(ECO_NETLIST_DIR)/frozen.v
+
+define write_layout_netlist
+	mkdir -p $(ECO_NETLIST_DIR)
+	LAYOUT_ODB=$(1) LAYOUT_NETLIST=$(2) $(LAYOUT) -threads $(THREADS) -exit $(EQUIVALENCE_SCRIPTS)/write_netlist.tcl \
+	  > $(2:.v=.log) 2>&1 || { cat $(2:.v=.log); exit 1; }
+endef
+
+.PHONY: equivalence_eco equivalence_eco_frozen
+
+equivalence_eco: $(STAMPS)/eco_final.sha256
+	$(call write_layout_netlist,$(ECO_RESULTS)/6_final.odb,$(ECO_NETLIST))
+	$(call equivalence_inputs,eco,$(ECO_NETLIST),--template $(EQUIVALENCE_SCRIPTS)/job_layout.yaml.in)
+	$(call equivalence_run,eco,equivalent)
+
+equivalence_eco_frozen: $(STAMPS)/eco_final.sha256
+	$(call write_layout_netlist,$(ECO_RESULTS)/6_final.odb,$(ECO_NETLIST))
+	$(call write_layout_netlist,$(RESULTS)/6_final.odb,$(FROZEN_NETLIST))
+	$(call equivalence_inputs,eco_frozen,$(ECO_NETLIST),--template $(EQUIVALENCE_SCRIPTS)/job_frozen.yaml.in \
+	  --golden-netlist $(FROZEN_NETLIST))
+	$(call equivalence_run,eco_frozen,equivalent)
+
+# The ECO job must reject the ECO netlist with its first NAND2 made a NOR2.
+.PHONY: equivalence_eco_frozen_bad
+equivalence_eco_frozen_bad: equivalence_eco_frozen
+	$(call equivalence_inputs,eco_frozen_bad,$(ECO_NETLIST),--template $(EQUIVALENCE_SCRIPTS)/job_frozen.yaml.in \
+	  --golden-netlist $(FROZEN_NETLIST) --swap-gate sky130_fd_sc_hd__nand2_1 sky130_fd_sc_hd__nor2_1)
+	$(call equivalence_run,eco_frozen_bad,different)

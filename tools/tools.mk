@@ -27,6 +27,18 @@ ORFS_COMMAND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 WRITE_DEF_COMMAND = $(LAYOUT) -threads $(THREADS) -exit flow/write_def.tcl
 
+# ECO
+
+# The ECO script sources the layout tool's repair on routed wires from here.
+ECO_REPAIR_FILES = tools/eco_repair.tcl
+ECO_COMMAND = ECO_REPAIR_TCL=tools/eco_repair.tcl ECO_ROUTE_ARGS="-droute_end_iter 64 -verbose 1 -bridge_antennas" \
+  $(LAYOUT) -threads $(THREADS) -exit flow/eco.tcl
+
+# The flow's last steps as a variant of its own, on the updated kit.
+ECO_ORFS_COMMAND = $(ORFS_COMMAND) FLOW_VARIANT=eco \
+  SLOW_LIB_FILES="$(abspath $(ECO_LIB_slow)) $(SRAM_LIB)" FAST_LIB_FILES="$(abspath $(ECO_LIB_fast)) $(SRAM_LIB)" \
+  SET_RC_TCL=$(abspath $(ECO_KIT)/setRC.tcl) RCX_RULES=$(abspath $(ECO_RC_slow))
+
 # REPORTS, PICTURES AND CHECKS
 
 REPORT_COMMAND = $(LAYOUT) -threads $(THREADS) -exit flow/report_place.tcl

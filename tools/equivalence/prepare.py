@@ -75,22 +75,25 @@ def main():
     parser.add_argument("--budget", type=int, required=True)
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--swap-gate", nargs=2, metavar=("CELL", "NEW_CELL"))
+    parser.add_argument("--golden-netlist", help="a netlist that stands as the golden design in place of the RTL")
     arguments = parser.parse_args()
 
     work = os.path.realpath(arguments.work)
-    with open(arguments.netlist) as source:
-        text = source.read()
-
-    text = remove_ports(text, arguments.top, arguments.remove_port)
-    text, removed = remove_physical_cells(text)
-    if removed:
-        print(f"prepare: {removed} tap, decap and fill cells left out")
-    if arguments.swap_gate:
-        text = swap_gate(text, *arguments.swap_gate)
-
     os.makedirs(os.path.join(work, "in"), exist_ok=True)
-    with open(os.path.join(work, "in", "net.v"), "w") as target:
-        target.write(text)
+    sources = [(arguments.netlist, "net.v")]
+    if arguments.golden_netlist:
+        sources.append((arguments.golden_netlist, "golden.v"))
+    for path, name in sources:
+        with open(path) as source:
+            text = source.read()
+        text = remove_ports(text, arguments.top, arguments.remove_port)
+        text, removed = remove_physical_cells(text)
+        if removed:
+            print(f"prepare: {removed} tap, decap and fill cells left out of {name}")
+        if arguments.swap_gate and name == "net.v":
+            text = swap_gate(text, *arguments.swap_gate)
+        with open(os.path.join(work, "in", name), "w") as target:
+            target.write(text)
     write_job(arguments.template, work, arguments.lib, arguments.threads, arguments.budget)
 
 
