@@ -142,5 +142,5 @@ eco_early: $(STAMPS)/eco_final.sha256
 
 # CI: the ECO level through its routed stage
 eco_ci: kit_update check_kit_update check_kit_update_bad eco_banned eco_banned_bad check_floorplan_eco check_floorplan_eco_bad \
-  eco_stage_checks eco_early equivalence_eco equivalence_eco_frozen
+  eco_stage_checks eco_early equivalence_eco equivalence_eco_frozen equivalence_eco_frozen_bad
 	$(MAKE) --no-print-directory SCAN_DIR=build/scan_eco SCAN_STAGE=eco SCAN_SOURCE=$(ECO_RESULTS)/6_final.odb scan_shift_sim

@@ -308,9 +308,10 @@ modules.
 Synthesis 1 gave 55,833 cells, 18,885 of them registers, with 0.69 mm2 of
 cell area. Placement 1 had 66,083 cells (0.89 mm2) with scan flops, repair
 and the SRAM address drivers, and the routed run about 78,000 cells
-(1.08 mm2). The block was planned at about 88,000 placed cells and 1.0 mm2 of
-cells, so the measured size is smaller, and the floorplan below works from the
-measured figures.
+(1.08 mm2). The requirements plan about 88,000 placed cells and 1.0 mm2 of
+cells. The RTL at L = 16 comes to about 79,000 placed cells, so the block is
+sized from the measured figures, and the floorplan below works from them. The
+locked limit ``cells`` (176,000) is a ceiling at twice the planned size.
 
 Lane pipeline
 -------------
@@ -784,17 +785,75 @@ Kit update
 
 After the frozen design signs off, the kit update is taken as an ECO on the
 frozen routed database. The level is impatiens_pfb and the ECO level is
-impatiens_pfb_eco, with the same limits.
+impatiens_pfb_eco, with the same limits. The frozen design keeps the
+installed kit, so the ECO has real work.
 
-- A script builds the updated kit from the installed one at build time. It
-  bans every x1 flop and scan flop, the mux4, xor3 and xnor3 families,
-  clkbuf_1 and clkinv_1, and raises wire capacitance per unit length by 10%
-  on all routing layers and by 15% on met1.
-- The ECO swaps each banned instance for an allowed equivalent, legalizes with
-  the other cells held, reroutes the touched nets and repairs timing against
-  the raised capacitance.
-- The outline, macros, pins and grid stay frozen, and the ECO netlist is
-  proved equivalent to the frozen one.
+The updated kit is written into the build folder from the installed one by
+``scripts/kit_update.py``, and nothing of it is committed.
 
-The frozen design keeps the installed kit, so the ECO has real work. We keep
-spare room near flops and some setup margin for it.
+- The Liberty of each corner (ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95) has
+  the banned cells marked dont_use.
+- The flow's layer RC and the extraction rules of the three RC corners have
+  the wire capacitance per unit length, coupling and fringe, raised by 15% on
+  met1 and by 10% on li1, met2, met3, met4 and met5. Resistance is unchanged.
+
+We read the update as naming only what it lists. The banned set is found in
+the installed Liberty: every flop whose drive is 1, scan flops included, found
+by its ff group, every cell of the mux4, xor3 and xnor3 families, clkbuf_1 and
+clkinv_1. That gives 33 cells in 27 families. buf_1, inv_1, the delay cells
+(dlygate, dlymetal, clkdlybuf), the latches and the clock-gate latches
+(dlclkp, sdlclkp) stay allowed.
+
+The frozen netlist uses six of the banned cells, 20,151 instances in all.
+Each takes the x2 cell of its family, which has the same pins and is one
+site wider.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Banned cell
+     - Instances in the frozen design
+     - Replaced by
+   * - sdfxtp_1
+     - 17,109
+     - sdfxtp_2
+   * - clkbuf_1
+     - 1,905
+     - clkbuf_2
+   * - sedfxtp_1
+     - 599
+     - sedfxtp_2
+   * - sdfrtp_1
+     - 457
+     - sdfrtp_2
+   * - clkinv_1
+     - 41
+     - clkinv_2
+   * - sdfstp_1
+     - 40
+     - sdfstp_2
+
+Synthesis used no mux4, xor3 or xnor3, and the design has none of the banned
+flops that lack an x2 twin (dfrtn_1, sdfrtn_1, dfbbp_1, sdfbbp_1, edfxtp_1
+and edfxbp_1), so no instance needs a decomposition into other cells. The ECO
+stops with an error if a banned instance has no allowed twin.
+
+The ECO (``make eco``) runs on the frozen final database that make built.
+
+- Fillers are removed and every banned instance is replaced.
+- The 1,121 replaced registers that stood fixed at SRAM pins and ports are
+  placed again on the nearest free sites, counting only other fixed cells as
+  taken, and fixed again. The legalizer then moves the cells in their way.
+  Left to the legalizer alone, these abutting registers went up to 343 um
+  away.
+- Every net of a replaced or moved cell loses its wires and is routed again
+  from an incremental global route.
+- Slew, capacitance, setup and hold are repaired on wires extracted with the
+  raised slow-corner rules, with the repair margins of the frozen flow.
+- Antennas are repaired with diodes, the fillers go back, and the flow's
+  final report and GDS steps run on the updated kit's Liberty and layer RC.
+
+The outline, macros, pins and grid stay frozen. Sign-off's frozen check holds
+ports, pins, pin order and outline, and the project's floorplan check holds
+the SRAMs' places and every supply shape to the frozen layout. The ECO
+netlist is proved equivalent to the frozen netlist and to the RTL.
