@@ -122,7 +122,7 @@ REPORT_STEP = mkdir -p $(REPORTS) && REPORT_ODB=$(RESULTS)/3_place.odb REPORT_DI
   $(REPORT_COMMAND) > $(REPORTS)/place_report.log 2>&1 && cat $(REPORTS)/place_summary.rpt
 
 $(STAMPS)/place_report.sha256: $(STAMPS)/3_5_place_dp.sha256 FORCE
-	$(call if_changed,place_report,$(RESULTS)/3_place.odb $(REPORT_SDC_FILES) flow/report_place.tcl,$(REPORT_STEP))
+	$(call if_changed,place_report,$(RESULTS)/3_place.odb $(REPORT_SDC_FILES) flow/report_place.tcl flow/core_area.tcl,$(REPORT_STEP))
 
 # STAGE REPORTS
 
@@ -149,7 +149,7 @@ stage_report = mkdir -p $(REPORTS) && $(call report_corner,$(1),$(2),$(3),slow) 
   && $(call report_corner,$(1),$(2),$(3),fast) && $(call report_corner,$(1),$(2),$(3),typical) \
   && cat $(REPORTS)/$(1)_slow.rpt $(REPORTS)/$(1)_fast.rpt $(REPORTS)/$(1)_typical.rpt
 
-STAGE_REPORT_INPUTS = $(REPORT_SDC_FILES) flow/report_stage.tcl flow/geometry.tcl
+STAGE_REPORT_INPUTS = $(REPORT_SDC_FILES) flow/report_stage.tcl flow/geometry.tcl flow/core_area.tcl
 
 # CLOCK TREE
 

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] geometry.tcl]
+source [file join [file dirname [info script]] core_area.tcl]
 
 foreach lib $::env(REPORT_LIBS) {
   read_liberty $lib
@@ -26,26 +27,7 @@ set block [ord::get_db_block]
 set shape [outline]
 set dbu [dict get $shape dbu]
 
-# The database keeps the core as its bounding box, so the L-shaped core is
-# measured as the envelope of the rows at each height.
-array set envelope {}
-set row_height 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set y [$box yMin]
-  set row_height [$box dy]
-  if {[info exists envelope($y)]} {
-    lassign $envelope($y) x0 x1
-    set envelope($y) [list [expr {min($x0, [$box xMin])}] [expr {max($x1, [$box xMax])}]]
-  } else {
-    set envelope($y) [list [$box xMin] [$box xMax]]
-  }
-}
-set core_area 0.0
-foreach y [array names envelope] {
-  lassign $envelope($y) x0 x1
-  set core_area [expr {$core_area + double($x1 - $x0) * $row_height / ($dbu * $dbu)}]
-}
+set core_area [l_core_area $block]
 set cells 0
 set cell_area 0.0
 set tap_area 0.0

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] geometry.tcl]
+source [file join [file dirname [info script]] core_area.tcl]
 
 # One corner a session, as sign-off times them. Parasitics are estimated on
 # placement up to the clock tree, on the global routes after global routing,
@@ -107,23 +108,7 @@ close $pins
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set core_area 0.0
-array set envelope {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set y [$box yMin]
-  set row_height [$box dy]
-  if {[info exists envelope($y)]} {
-    lassign $envelope($y) x0 x1
-    set envelope($y) [list [expr {min($x0, [$box xMin])}] [expr {max($x1, [$box xMax])}]]
-  } else {
-    set envelope($y) [list [$box xMin] [$box xMax]]
-  }
-}
-foreach y [array names envelope] {
-  lassign $envelope($y) x0 x1
-  set core_area [expr {$core_area + double($x1 - $x0) * $row_height / ($dbu * $dbu)}]
-}
+set core_area [l_core_area $block]
 set cells 0
 set cell_area 0.0
 set tap_area 0.0
