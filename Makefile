@@ -22,7 +22,7 @@ CTS_SETTINGS = $(COMMON_SETTINGS) $(FLOW_SDC_FILES) flow/cts.mk flow/pre_cts.tcl
 ROUTE_SETTINGS = $(COMMON_SETTINGS) flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl \
   flow/post_detail_route.tcl flow/tie_padding.tcl tools/routed_repair.tcl
 
-.PHONY: all synth floorplan place cts route final views pin_order picture layout_picture check_floorplan check_floorplan_routed \
+.PHONY: all synth floorplan place cts route final views views_eco pin_order pin_order_eco pin_order_compare picture layout_picture check_floorplan check_floorplan_routed \
   check_floorplan_bad FORCE
 
 all: place picture check_floorplan
@@ -205,49 +205,82 @@ $(STAMPS)/final_gds.sha256: $(STAMPS)/6_report.sha256 FORCE
 
 # HAND-OFF VIEWS
 
+# Both levels get the same views, each from its own final database and with
+# its own kit: the frozen design with the installed one, the ECO with the
+# updated Liberty and raised extraction rules.
 VIEWS_DIR = $(FLOW_DIR)/views
-VIEW_SDC_COPY = $(VIEWS_DIR)/sdc_without_drivers
 MODE_SDC_FILES = constraints/impatiens_pfb_func.sdc constraints/impatiens_pfb_scan_shift.sdc
 
-view_common = VIEW_DIR=$(VIEWS_DIR) VIEW_ODB=$(RESULTS)/6_final.odb PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd
+VIEWS_DIR_frozen = $(VIEWS_DIR)
+VIEW_ODB_frozen = $(RESULTS)/6_final.odb
+VIEW_DEF_frozen = $(FINAL_DEF)
+VIEW_RC_DIR_frozen = $(FLOW_HOME)/platforms/sky130hd
+VIEWS_DIR_eco = $(FLOW_DIR)/views_eco
+VIEW_ODB_eco = $(ECO_RESULTS)/6_final.odb
+VIEW_DEF_eco = $(ECO_FINAL_DEF)
+VIEW_RC_DIR_eco = $(ECO_KIT)
+$(foreach corner,slow typical fast,$(eval VIEW_LIB_frozen_$(corner) = $(CORNER_LIB_$(corner))) \
+  $(eval VIEW_RC_frozen_$(corner) = $(CORNER_RC_$(corner))) \
+  $(eval VIEW_LIB_eco_$(corner) = $$(ECO_LIB_$(corner))) $(eval VIEW_RC_eco_$(corner) = $$(ECO_RC_$(corner))))
 
-view_plain = $(view_common) VIEW_KIND=$(1) VIEW_LIBS="$(CORNER_LIB_slow) $(SRAM_LIB)" \
-  $(VIEW_COMMAND) > $(VIEWS_DIR)/$(1).log 2>&1
+view_common = VIEW_DIR=$(VIEWS_DIR_$(1)) VIEW_ODB=$(VIEW_ODB_$(1)) PLATFORM_DIR=$(VIEW_RC_DIR_$(1))
 
-view_sdc = $(view_common) VIEW_KIND=sdc VIEW_MODE=$(1) VIEW_SDC_DIR=constraints \
-  VIEW_LIBS="$(CORNER_LIB_slow) $(SRAM_LIB)" $(VIEW_COMMAND) > $(VIEWS_DIR)/sdc_$(1).log 2>&1
+view_plain = $(call view_common,$(1)) VIEW_KIND=$(2) VIEW_LIBS="$(VIEW_LIB_$(1)_slow) $(SRAM_LIB)" \
+  $(VIEW_COMMAND) > $(VIEWS_DIR_$(1))/$(2).log 2>&1
 
-view_timing = $(view_common) VIEW_KIND=timing VIEW_CORNER=$(1) VIEW_SDC_DIR=$(VIEW_SDC_COPY) \
-  VIEW_LIBS="$(CORNER_LIB_$(1)) $(SRAM_LIB)" VIEW_RC_RULES=$(CORNER_RC_$(1)) \
-  $(VIEW_COMMAND) > $(VIEWS_DIR)/timing_$(1).log 2>&1
+view_sdc = $(call view_common,$(1)) VIEW_KIND=sdc VIEW_MODE=$(2) VIEW_SDC_DIR=constraints \
+  VIEW_LIBS="$(VIEW_LIB_$(1)_slow) $(SRAM_LIB)" $(VIEW_COMMAND) > $(VIEWS_DIR_$(1))/sdc_$(2).log 2>&1
 
-VIEWS_STEP = mkdir -p $(VIEW_SDC_COPY) \
+view_timing = $(call view_common,$(1)) VIEW_KIND=timing VIEW_CORNER=$(2) VIEW_SDC_DIR=$(VIEWS_DIR_$(1))/sdc_without_drivers \
+  VIEW_LIBS="$(VIEW_LIB_$(1)_$(2)) $(SRAM_LIB)" VIEW_RC_RULES=$(VIEW_RC_$(1)_$(2)) \
+  $(VIEW_COMMAND) > $(VIEWS_DIR_$(1))/timing_$(2).log 2>&1
+
+views_step = mkdir -p $(VIEWS_DIR_$(1))/sdc_without_drivers \
   && for file in $(REPORT_SDC_FILES) constraints/impatiens_pfb_scan_shift.sdc; do \
-       sed '/set_driving_cell/d' $$file > $(VIEW_SDC_COPY)/$$(basename $$file); done \
-  && $(call view_plain,lef) && python3 scripts/lef_outline.py --def $(FINAL_DEF) \
-       $(VIEWS_DIR)/impatiens_pfb_abstract.lef $(VIEWS_DIR)/impatiens_pfb.lef \
-  && $(call view_plain,netlist) \
-  && $(call view_sdc,func) && $(call view_sdc,scan_shift) \
-  && $(call view_timing,slow) && $(call view_timing,typical) && $(call view_timing,fast) \
-  && ls -l $(VIEWS_DIR)
+       sed '/set_driving_cell/d' $$file > $(VIEWS_DIR_$(1))/sdc_without_drivers/$$(basename $$file); done \
+  && $(call view_plain,$(1),lef) && python3 scripts/lef_outline.py --def $(VIEW_DEF_$(1)) \
+       $(VIEWS_DIR_$(1))/impatiens_pfb_abstract.lef $(VIEWS_DIR_$(1))/impatiens_pfb.lef \
+  && $(call view_plain,$(1),netlist) \
+  && $(call view_sdc,$(1),func) && $(call view_sdc,$(1),scan_shift) \
+  && $(call view_timing,$(1),slow) && $(call view_timing,$(1),typical) && $(call view_timing,$(1),fast) \
+  && ls -l $(VIEWS_DIR_$(1))
 
 views: $(STAMPS)/views.sha256
 
 $(STAMPS)/views.sha256: $(STAMPS)/6_report.sha256 FORCE
 	$(call if_changed,views,$(RESULTS)/6_final.odb $(FINAL_DEF) $(REPORT_SDC_FILES) $(MODE_SDC_FILES) flow/views.tcl \
-	  scripts/lef_outline.py,$(VIEWS_STEP))
+	  scripts/lef_outline.py,$(call views_step,frozen))
+
+views_eco: $(STAMPS)/views_eco.sha256
+
+$(STAMPS)/views_eco.sha256: $(STAMPS)/eco_final.sha256 FORCE
+	$(call if_changed,views_eco,$(ECO_RESULTS)/6_final.odb $(ECO_FINAL_DEF) $(ECO_KIT_FILES) $(REPORT_SDC_FILES) \
+	  $(MODE_SDC_FILES) flow/views.tcl scripts/lef_outline.py,$(call views_step,eco))
 
 # PIN ORDER
 
 # The order of the pins along each edge, for the FFT's owner (the notch's two
-# edges) and for the top's owner (the west and south edges).
+# edges) and for the top's owner (the west and south edges), from each
+# level's final layout.
 pin_order: $(STAMPS)/pin_order.sha256
 
-PIN_ORDER_STEP = mkdir -p $(VIEWS_DIR) && PIN_ORDER_ODB=$(RESULTS)/6_final.odb PIN_ORDER_DIR=$(VIEWS_DIR) \
-  $(PIN_ORDER_COMMAND) > $(VIEWS_DIR)/pin_order.log 2>&1 && cat $(VIEWS_DIR)/pin_order.log
+pin_order_step = mkdir -p $(VIEWS_DIR_$(1)) && PIN_ORDER_ODB=$(VIEW_ODB_$(1)) PIN_ORDER_DIR=$(VIEWS_DIR_$(1)) \
+  $(PIN_ORDER_COMMAND) > $(VIEWS_DIR_$(1))/pin_order.log 2>&1 && cat $(VIEWS_DIR_$(1))/pin_order.log
 
 $(STAMPS)/pin_order.sha256: $(STAMPS)/6_report.sha256 FORCE
-	$(call if_changed,pin_order,$(RESULTS)/6_final.odb flow/pin_order.tcl flow/geometry.tcl,$(PIN_ORDER_STEP))
+	$(call if_changed,pin_order,$(RESULTS)/6_final.odb flow/pin_order.tcl flow/geometry.tcl,$(call pin_order_step,frozen))
+
+pin_order_eco: $(STAMPS)/pin_order_eco.sha256
+
+$(STAMPS)/pin_order_eco.sha256: $(STAMPS)/eco_final.sha256 FORCE
+	$(call if_changed,pin_order_eco,$(ECO_RESULTS)/6_final.odb flow/pin_order.tcl flow/geometry.tcl,$(call pin_order_step,eco))
+
+# The two levels' pin order files must be equal.
+pin_order_compare: $(STAMPS)/pin_order.sha256 $(STAMPS)/pin_order_eco.sha256
+	@for file in $(notdir $(wildcard $(VIEWS_DIR)/impatiens_pfb_pins_*.txt)); do \
+	  cmp $(VIEWS_DIR)/$$file $(VIEWS_DIR_eco)/$$file || exit 1; done
+	@test -n "$(wildcard $(VIEWS_DIR)/impatiens_pfb_pins_*.txt)" || { echo "no pin order files in $(VIEWS_DIR)"; exit 1; }
+	@echo "pin order: the two levels' files are equal"
 
 # PICTURE AND CHECKS
 

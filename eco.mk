@@ -110,8 +110,8 @@ eco_banned_bad: $(STAMPS)/6_report.sha256 $(STAMPS)/kit_update.sha256
 check_floorplan_eco: $(STAMPS)/eco_final.sha256
 	$(CHECK_COMMAND) --routed --def $(ECO_FINAL_DEF) --frozen $(FINAL_DEF) --lef $(LEF_FILES) --settings flow/config.mk flow/floorplan.mk
 
-# The check must reject the ECO's layout with one SRAM moved by 2 um, and
-# with one met4 strap moved by 2 um.
+# The check must reject the ECO's layout with one SRAM, one met4 strap or one
+# pin moved by 2 um.
 ECO_BAD_DIR = $(ECO_DIR)/floorplan_bad
 check_floorplan_eco_bad: $(STAMPS)/eco_final.sha256
 	mkdir -p $(ECO_BAD_DIR)
@@ -119,7 +119,10 @@ check_floorplan_eco_bad: $(STAMPS)/eco_final.sha256
 	  $(ECO_FINAL_DEF) > $(ECO_BAD_DIR)/moved_macro.def
 	awk '/^SPECIALNETS/ { grid = 1 } !done && grid && $$2 == "met4" && $$6 == "STRIPE" && $$12 == $$8 { \
 	  $$8 += 2000; $$12 += 2000; done = 1 } { print }' $(ECO_FINAL_DEF) > $(ECO_BAD_DIR)/moved_strap.def
-	@for case in moved_macro moved_strap; do \
+	awk '/^PINS/ { pins = 1 } pins && $$1 == "-" { name = $$2 } \
+	  !done && pins && name != "VDD" && name != "VSS" && $$1 == "+" && $$2 == "FIXED" { $$4 += 2000; done = 1 } { print }' \
+	  $(ECO_FINAL_DEF) > $(ECO_BAD_DIR)/moved_pin.def
+	@for case in moved_macro moved_strap moved_pin; do \
 	  cmp -s $(ECO_FINAL_DEF) $(ECO_BAD_DIR)/$$case.def && { echo "$$case: nothing was moved"; exit 1; }; \
 	  if $(CHECK_COMMAND) --routed --def $(ECO_BAD_DIR)/$$case.def --frozen $(FINAL_DEF) --lef $(LEF_FILES) \
 	    --settings flow/config.mk flow/floorplan.mk > $(ECO_BAD_DIR)/$$case.txt; then \

@@ -243,6 +243,11 @@ def compare_frozen(design, frozen, report):
              or any(design["components"][n][key] != c[key] for key in ("master", "x", "y", "orient", "status"))]
     report.item(len(srams) == SRAM_COUNT and not moved, "frozen macros",
                 f"{len(moved)} of {len(srams)} SRAMs differ from the frozen layout {moved[:3]}")
+    moved_pins = [n for n, p in frozen["pins"].items() if design["pins"].get(n) != p]
+    extra_pins = sorted(set(design["pins"]) - set(frozen["pins"]))
+    report.item(frozen["pins"] and not moved_pins and not extra_pins, "frozen pins",
+                f"{len(moved_pins)} of {len(frozen['pins'])} pins differ from the frozen layout {moved_pins[:3]}, "
+                f"{len(extra_pins)} new {extra_pins[:3]}")
     grid = [n for n in frozen["special"] if n in ("VDD", "VSS")]
     changed = []
     for name in grid:
