@@ -11,8 +11,30 @@ own FFT engine.
 
 The outline was fixed at RTL freeze from the measured cell area, and the
 plan, section Floorplan, gives it: a bounding box of 3,380.54 x 2,600.32 um
-with the notch from x 2,028.60 um and y 1,430.72 um. The top should take the
-pin positions from the LEF view and the pin order files of the frozen build.
+with the notch from x 2,028.60 um and y 1,430.72 um.
+
+Levels
+------
+
+The block is handed over at two levels with the same outline, pins, macros
+and power grid.
+
+- impatiens_pfb, the frozen design, built with the installed kit.
+- impatiens_pfb_eco, the frozen design after the late kit update, taken by
+  ECO on its routed database. The update bans every x1 flop and scan flop,
+  the mux4, xor3 and xnor3 families, clkbuf_1 and clkinv_1, and raises wire
+  capacitance by 10% on every routing layer and 15% on met1.
+
+The top should integrate impatiens_pfb_eco, since the chip is built with the
+updated kit. The frozen level stays as the reference that the ECO is proved
+equal to, and its views let the top start before the ECO lands. Both levels
+have the same pins, so a top floorplanned around one takes the other
+unchanged.
+
+In the ECO, 20,151 instances were replaced by the x2 cell of their family:
+every scan flop (18,205) and every clkbuf_1 (1,905) and clkinv_1 (41). No
+banned instance remains. The plan, section Kit update, lists them, and
+runs/eco-1.rst gives the timing and electrical figures of both levels.
 
 The notch and the FFT engine
 ----------------------------
@@ -55,7 +77,9 @@ Power
 -----
 
 The block's horizontal met5 straps run over the whole L and are its supply
-pins. The SoC's met5 straps land on them, so the top's met5 grid must follow
+pins. They are 1.6 um wide, with VDD and VSS alternating 13.6 um apart, so
+each net has a strap every 27.2 um. The LEF view gives their positions. The
+met4 straps below them stand every 54.28 um. The SoC's met5 straps land on them, so the top's met5 grid must follow
 the block's strap positions in the LEF view. The block routes its signals on
 li1 to met4 and uses met5 only for these straps. The top therefore routes no
 signals across the block.
@@ -85,6 +109,51 @@ Clocks
 clk_reg needs no phase relation to clk_core, because every crossing inside
 the block is synchronized. Both clocks enter on the west edge.
 
+The Liberty views carry each clock's insertion delay from the block's pin to
+its registers as min_clock_tree_path and max_clock_tree_path. The table gives
+the rising edge at an ideal input edge (input transition 0), from the views
+that make built for route-5 (frozen) and eco-1 (ECO).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and corner
+     - clk_core, min to max (ns)
+     - clk_reg, min to max (ns)
+   * - frozen, ss_100C_1v60
+     - 5.008 to 5.841
+     - 1.207 to 1.274
+   * - frozen, tt_025C_1v80
+     - 2.775 to 3.210
+     - 0.682 to 0.721
+   * - frozen, ff_n40C_1v95
+     - 1.835 to 2.128
+     - 0.465 to 0.493
+   * - ECO, ss_100C_1v60
+     - 5.181 to 6.015
+     - 1.237 to 1.311
+   * - ECO, tt_025C_1v80
+     - 2.867 to 3.302
+     - 0.697 to 0.741
+   * - ECO, ff_n40C_1v95
+     - 1.895 to 2.189
+     - 0.476 to 0.507
+
+Sign-off's own timing, with the 5% derates and extracted wires, gives
+clk_core 5.336 to 6.211 ns at ss on route-5. The port budgets count from the
+mean arrival at the block's port registers, so the top must balance against
+this delay:
+
+- the FFT engine's registers on the notch edges, whose clk_core must arrive
+  with the block's port registers, near the mean of the range above;
+- the register port's master, whose clk_reg must arrive with the block's
+  clk_reg registers.
+
+The ECO's tree is 0.17 ns later at ss than the frozen one, because every
+flop and small clock buffer is one drive larger and the wires carry more
+capacitance. A top balanced to the frozen views must be balanced again to
+the ECO's.
+
 Resets
 ------
 
@@ -92,6 +161,16 @@ rst_core_n and rst_reg_n are low active. They may be asserted at any time
 and are released through the block's own reset synchronizers, so the top
 needs no synchronizer of its own. Either domain may be reset alone, and the
 interface specification, section Resets, gives what the block does then.
+
+At power-up we expect this order:
+
+1. Assert both resets with both clocks running.
+2. Release rst_core_n together with the FFT engine's reset, and rst_reg_n,
+   in either order. smp_ready rises within 270 clk_core cycles of
+   rst_core_n, once the delay line is cleared.
+3. Write the coefficients, then CTRL with ENABLE set. No frame starts before
+   ENABLE is set, and a COEF_DATA access is acknowledged only once the core
+   is out of reset.
 
 The top must reset the FFT engine with rst_core_n. A core reset empties the
 block and restarts its frame count at frame 0. A frame that the FFT holds
@@ -110,9 +189,28 @@ Test
 - scan_en is low in functional operation. It is high during scan shift, and it
   also opens every clock gate in the block so that the shift reaches every
   flop.
-- There are 17 chains. scan_in[15:0] and scan_out[15:0] are on clk_core, and
-  scan_in[16] and scan_out[16] on clk_reg. Both clocks run at 25 MHz in
+- There are 17 chains, stitched by location. Both clocks run at 25 MHz in
   shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Ports
+     - Length
+   * - 0 to 15
+     - clk_core
+     - scan_in[0] to scan_in[15], scan_out[0] to scan_out[15]
+     - 1,178 or 1,179 flops each
+   * - 16
+     - clk_reg
+     - scan_in[16], scan_out[16]
+     - 153 flops
+
+Both levels have the same chains, since the ECO replaces flops in place. The
+project's scan shift simulation shifts a pattern through every chain of each
+level's netlist.
 - The chains are stitched after placement. The RTL ties scan_out low, so only
   netlists from placement on carry the chains.
 
@@ -145,29 +243,44 @@ that path with the block's Liberty view.
 Hand-off views
 --------------
 
-The views are produced by make from the repository. None is committed, and
-they exist only after a full build.
+The views are produced by make from the repository, one set for each level.
+None is committed, and they exist only after a full build. Each Liberty view
+is written in a session of its own with one corner loaded, from constraints
+without set_driving_cell, so that the fast view keeps its own
+clock-to-output.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Contents
-   * - GDS
-     - the block's layout, merged with the standard cells and SRAM macros
-   * - LEF
-     - the L-shaped outline, pins, obstructions and met5 supply straps
-   * - Liberty
-     - port timing at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
-   * - Netlist
-     - the routed netlist, with scan chains stitched
-   * - SPEF
-     - parasitics extracted from the routed block
-   * - SDC
-     - one file per mode, func and scan_shift
-   * - Pin order
-     - the edge and order of every pin, for the FFT and top owners
+     - Frozen level
+     - ECO level
+   * - GDS and DEF
+     - ``make final``: build/flow/final/
+     - ``make eco``: build/flow/final_eco/
+   * - LEF with the L-shaped outline, pins and met5 supply straps; Liberty at
+       ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95; routed netlist with the
+       scan chains; SPEF at each corner; SDC of each mode (func, scan_shift)
+     - ``make views``: build/flow/views/
+     - ``make views_eco``: build/flow/views_eco/, with the updated kit's
+       Liberty and raised extraction rules
+   * - Pin order: impatiens_pfb_pins_fft.txt (the notch's two edges, for the
+       FFT owner) and impatiens_pfb_pins_top.txt (west and south edges, for
+       the top owner)
+     - ``make pin_order``: build/flow/views/
+     - ``make pin_order_eco``: build/flow/views_eco/
 
-The SRAM timing inside the block rests on the macro's typical Liberty view
-with a 10% derate, so the Liberty views' figures on paths through the SRAMs
-are estimates.
+``make pin_order_compare`` checks that the two levels' pin order files are
+equal, and the floorplan check of the ECO (``make check_floorplan_eco``)
+holds every pin, SRAM and supply shape to the frozen layout and is seen to
+fail on one moved pin, SRAM or strap.
+
+What rests on an estimate
+-------------------------
+
+- The SRAMs have a typical Liberty view only. Paths through them are timed
+  from it at every corner with a 10% derate, so the Liberty views' figures on
+  those paths, and the SRAMs' share of power, are estimates.
+- The IR drop was computed with ideal supplies at every met5 supply pin of
+  the block, not from the SoC's bumps.
+- The SRAMs are black boxes in DRC and LVS. Density was not checked.
