@@ -74,5 +74,5 @@ frozen_ci: tools_present function bench-l8 bench-xcheck bench-xcheck-fault synth
 SIGNOFF_FLAGS ?=
 signoff: final views pin_order frozen_ci
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/impatiens_pfb
-	$(MAKE) --no-print-directory eco_ci
+	$(MAKE) --no-print-directory eco_ci eco views_eco pin_order_eco pin_order_compare
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/impatiens_pfb_eco
