@@ -127,8 +127,10 @@ The Status column says whether each covering test or run has been run.
        fft_tx_ready steers only the skid. Every port has a flop at its pin.
      - the placement run and the routed run (setup slack on fft_tx at ss,
        frozen and ECO)
-     - met: setup slack at ss on every path, +0.881 ns worst, in route-5
-       (fft_tx paths not reported apart)
+     - met: setup slack at ss on every path, +0.881 ns worst, in route-5,
+       and +0.852 ns in eco-1 (fft_tx paths not reported apart). The
+       design uses no mux4, so the kit update's ban of mux4 left these paths
+       alone.
    * - R6
      - The plan listed the SRAM address slew limit of 0.04 ns as an
        exception, but a strong inverter at the pin gives 0.027 to 0.038 ns
@@ -139,7 +141,9 @@ The Status column says whether each covering test or run has been run.
        wmask0 is tied high.
      - the electrical check (no slew item on an SRAM address pin, frozen and
        ECO)
-     - met: address pins at 0.0383 ns at worst in route-5 (estimate, typical SRAM view); electrical check shows no SRAM address item
+     - met: address pins at 0.0383 ns at worst in route-5 and 0.03875 ns
+       in eco-1 (estimates, typical SRAM view); the electrical check shows
+       no SRAM address item on either level
    * - R7
      - At full rate the last branches of frame f reach the permutation buffer
        inside frame f + 1. Taking the half or the swap from the sequencer's

@@ -89,3 +89,11 @@ Checks of the netlists
   ``make scan_shift_sim_bad`` swaps two connections of one chain and passes
   only if that chain alone then fails. CI runs both on the routed stage,
   which differs from the final netlist only by fill cells.
+- The ECO level: its final netlist is proved equal to the RTL (``make
+  equivalence_eco``) and to the frozen level's final netlist (``make
+  equivalence_eco_frozen``), and ``make equivalence_eco_frozen_bad`` swaps
+  one gate of the ECO netlist and passes only if that proof then fails.
+  The scan shift simulation runs on the ECO's final netlist too, where every
+  flop is a replaced x2 cell. Sign-off's gate simulation runs the testbench
+  on the ECO's final netlist. The bad chain of ``scan_shift_sim_bad`` is
+  tried on the frozen level only, since the trace and the bench are the same.
