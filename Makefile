@@ -22,7 +22,7 @@ CTS_SETTINGS = $(COMMON_SETTINGS) $(FLOW_SDC_FILES) flow/cts.mk flow/pre_cts.tcl
 ROUTE_SETTINGS = $(COMMON_SETTINGS) flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl \
   flow/post_detail_route.tcl flow/tie_padding.tcl tools/routed_repair.tcl
 
-.PHONY: all synth floorplan place cts route final views views_eco pin_order pin_order_eco pin_order_compare picture layout_picture check_floorplan check_floorplan_routed \
+.PHONY: all synth floorplan place cts route final views views_eco pin_order pin_order_eco pin_order_compare picture layout_picture layout_picture_eco check_floorplan check_floorplan_routed \
   check_floorplan_bad FORCE
 
 all: place picture check_floorplan
@@ -297,6 +297,9 @@ $(FLOW_DIR)/place.png: $(STAMPS)/3_5_place_dp.sha256
 # The routed layout as drawn in the GDS, for the README.
 layout_picture: $(STAMPS)/final_gds.sha256
 	$(PYTHON_EXE) scripts/layout_picture.py $(FINAL_GDS) $(FLOW_DIR)/layout.png
+
+layout_picture_eco: $(STAMPS)/eco_gds.sha256
+	$(PYTHON_EXE) scripts/layout_picture.py $(ECO_FINAL_GDS) $(FLOW_DIR)/layout_eco.png
 
 check_floorplan: $(STAMPS)/3_5_place_dp.sha256
 	$(CHECK_COMMAND) --def $(DEFS)/3_5_place_dp.def --lef $(LEF_FILES) --settings flow/config.mk flow/floorplan.mk
