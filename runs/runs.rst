@@ -91,6 +91,28 @@ macros over the L-shaped core.
      - 0
      - 1,137,257
      - 55.1%
+   * - eco-1 (ECO level)
+     - 7a2b7b3, frozen at 09b41b9
+     - ECO on route-5 with the updated kit, GDS, whole sign-off run (record
+       failed: no row yet)
+     - +0.852
+     - 0
+     - +0.062
+     - incremental route of 44,122 nets, closed by detailed route
+     - 0
+     - 1,163,226
+     - 55.4%
+   * - signoff-1 (both levels)
+     - 7a2b7b3, frozen at 09b41b9; flow of d7f7bd9
+     - ``make signoff`` from a clean checkout: both levels to GDS, views,
+       CI checks and whole sign-off runs, SIGNOFF PASS for both
+     - +0.881 / +0.852
+     - 0
+     - +0.092 / +0.062
+     - as route-5 and eco-1 (the final DEFs are byte for byte theirs)
+     - 0
+     - 1,137,257 / 1,163,226
+     - 55.1% / 55.4%
 
 Records:
 
@@ -105,6 +127,9 @@ Records:
   from a clean checkout
 - route-5.rst, the met4 strap pitch and the FFT send pins, which cut the
   global-route overflow, and the whole sign-off run on that layout
+- eco-1.rst, the kit update by ECO on route-5: the banned instances, the
+  legalization of the registers fixed at the SRAM pins, and the ECO level's
+  whole sign-off run
 
 The picture of route-5, drawn from its GDS, is in images/. Short report excerpts stand in the
 records themselves.

@@ -15,3 +15,19 @@ impatiens_pfb,setup_slack_ns,0.881046
 impatiens_pfb,synth_cells,55812
 impatiens_pfb,timed_endpoints,84367
 impatiens_pfb,wire_length_um,7.1595e+06
+impatiens_pfb_eco,bench_frame_cycles,68
+impatiens_pfb_eco,bench_workload_end_ns,175369
+impatiens_pfb_eco,bench_workload_start_ns,131628
+impatiens_pfb_eco,cell_area_um2,1.16323e+06
+impatiens_pfb_eco,core_area_um2,8.62752e+06
+impatiens_pfb_eco,die_area_um2,8.79049e+06
+impatiens_pfb_eco,excepted_endpoints,1684
+impatiens_pfb_eco,exceptions,10
+impatiens_pfb_eco,hold_slack_ns,0.061924
+impatiens_pfb_eco,max_delays_ns,49.4117
+impatiens_pfb_eco,period_ns,9.4117
+impatiens_pfb_eco,power_mw,312.335
+impatiens_pfb_eco,setup_slack_ns,0.851676
+impatiens_pfb_eco,synth_cells,55812
+impatiens_pfb_eco,timed_endpoints,84367
+impatiens_pfb_eco,wire_length_um,7.18932e+06
