@@ -113,6 +113,16 @@ macros over the L-shaped core.
      - 0
      - 1,137,257 / 1,163,226
      - 55.1% / 55.4%
+   * - release-1 (both levels)
+     - as signoff-1, at e294cde (v1.0)
+     - ``signoff run --release`` on each level, on the build of signoff-1
+     - +0.881 / +0.852
+     - 0
+     - +0.092 / +0.062
+     - as signoff-1
+     - 0
+     - 1,137,257 / 1,163,226
+     - 55.1% / 55.4%
 
 Records:
 
@@ -130,6 +140,8 @@ Records:
 - eco-1.rst, the kit update by ECO on route-5: the banned instances, the
   legalization of the registers fixed at the SRAM pins, and the ECO level's
   whole sign-off run
+- release-1.rst, the clean-checkout sign-off of both levels (signoff-1) and
+  the release runs of release 1.0
 
 The picture of route-5, drawn from its GDS, is in images/. Short report excerpts stand in the
 records themselves.
