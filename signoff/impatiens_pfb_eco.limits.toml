@@ -91,3 +91,9 @@ max = 68
 figure = "die_area_um2"
 min = 8790000
 max = 8791000
+
+# Release 1.1: the workload's power at the typical corner, with the rebuilt
+# clk_core tree.
+[[goal]]
+figure = "power_mw"
+max = 270
