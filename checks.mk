@@ -49,15 +49,28 @@ stage_checks_bad:
 
 # CLOCK TREES OF THE ROUTED STAGE
 check_clocks: route
-	python3 scripts/check_clocks.py $(REPORTS)/route_slow.rpt $(REPORTS)/route_fast.rpt $(REPORTS)/route_typical.rpt
+	python3 scripts/check_clocks.py --pending signoff/pending --level frozen $(REPORTS)/route_slow.rpt $(REPORTS)/route_fast.rpt $(REPORTS)/route_typical.rpt
 
-# The check must reject a report with a late, spread tree and an unread line.
+# The check must reject release 1.0's clk_core tree, and each report in
+# tests/cases/clock_reports, which breaks exactly one rule.
+CLOCK_BAD_CASES = insertion skew cells stages net_slew parasitics unread_line no_clock_line no_tree_line \
+  no_tree_nets_line no_slow_report
+
 check_clocks_bad:
 	@if python3 scripts/check_clocks.py tests/cases/clock_report_bad.rpt; then \
 	  echo "check_clocks passed a report that it must reject"; exit 1; \
 	else \
 	  echo "check_clocks rejected the bad report, as it must"; \
 	fi
+	@for case in $(CLOCK_BAD_CASES); do \
+	  if output=$$(python3 scripts/check_clocks.py tests/cases/clock_reports/$$case.rpt); then \
+	    echo "check_clocks passed $$case.rpt, which it must reject"; exit 1; \
+	  fi; \
+	  if [ "$$(echo "$$output" | grep -c '^FAIL')" -ne 1 ]; then \
+	    echo "$$output"; echo "$$case.rpt must fail exactly one rule"; exit 1; \
+	  fi; \
+	  echo "$$output" | grep '^FAIL'; echo "check_clocks rejected $$case.rpt, as it must"; \
+	done
 
 # CI: everything that runs on every landing, the frozen level first
 ci: frozen_ci
@@ -74,5 +87,5 @@ frozen_ci: tools_present function bench-l8 bench-xcheck bench-xcheck-fault synth
 SIGNOFF_FLAGS ?=
 signoff: final views pin_order frozen_ci
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/impatiens_pfb
-	$(MAKE) --no-print-directory eco_ci eco views_eco pin_order_eco pin_order_compare
+	$(MAKE) --no-print-directory eco_ci eco views_eco pin_order_eco pin_order_compare pin_order_handoff pin_order_handoff_bad
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/impatiens_pfb_eco

@@ -12,7 +12,7 @@ ECO_SIGNOFF_CONFIG = signoff/impatiens_pfb_eco.toml
 KIT_PLATFORM = $(FLOW_HOME)/platforms/sky130hd
 
 .PHONY: kit_update check_kit_update check_kit_update_bad eco eco_banned eco_banned_bad check_floorplan_eco \
-  check_floorplan_eco_bad eco_stage_checks eco_early eco_ci eco_signoff
+  check_floorplan_eco_bad eco_stage_checks eco_early check_clocks_eco eco_ci eco_signoff
 
 # UPDATED KIT
 
@@ -140,10 +140,31 @@ eco_stage_checks: $(STAMPS)/eco_final.sha256
 	  SLOW_LIBS="$(ECO_LIB_slow) $(SRAM_LIB)" FAST_LIBS="$(ECO_LIB_fast) $(SRAM_LIB)" \
 	  ROUTER_REPORT=$(ECO_REPORTS)/eco_route_drc.rpt CHECK_RC_DIR=$(ECO_KIT)
 
+# STAGE REPORT OF THE ECO
+
+# The ECO's routed database at the three corners, reported as the frozen
+# routed stage is, with the updated kit's Liberty, layer RC and raised rules.
+# The ECO step empties its reports folder, so its stamp is hashed as well and
+# every new ECO run brings new reports.
+eco_report_corner = REPORT_STAGE=eco REPORT_CORNER=$(1) REPORT_ODB=$(ECO_RESULTS)/6_final.odb REPORT_PARASITICS=extracted \
+  REPORT_DIR=$(ECO_REPORTS) REPORT_LIBS="$(ECO_LIB_$(1)) $(SRAM_LIB)" REPORT_RC_RULES=$(ECO_RC_$(1)) \
+  REPORT_SDC=$(firstword $(REPORT_SDC_FILES)) PLATFORM_DIR=$(ECO_KIT) \
+  $(STAGE_REPORT_COMMAND) > $(ECO_REPORTS)/eco_$(1).log 2>&1
+
+ECO_REPORT_STEP = mkdir -p $(ECO_REPORTS) && $(call eco_report_corner,slow) && $(call eco_report_corner,fast) \
+  && $(call eco_report_corner,typical) && cat $(ECO_REPORTS)/eco_slow.rpt $(ECO_REPORTS)/eco_fast.rpt $(ECO_REPORTS)/eco_typical.rpt
+
+$(STAMPS)/eco_report.sha256: $(STAMPS)/eco_final.sha256 FORCE
+	$(call if_changed,eco_report,$(STAMPS)/eco.sha256 $(ECO_RESULTS)/6_final.odb $(ECO_KIT_FILES) $(SRAM_LIB) \
+	  $(STAGE_REPORT_INPUTS),$(ECO_REPORT_STEP))
+
+check_clocks_eco: $(STAMPS)/eco_report.sha256
+	python3 scripts/check_clocks.py --pending signoff/pending --level eco $(ECO_REPORTS)/eco_slow.rpt $(ECO_REPORTS)/eco_fast.rpt $(ECO_REPORTS)/eco_typical.rpt
+
 eco_early: $(STAMPS)/eco_final.sha256
 	signoff run $(ECO_SIGNOFF_CONFIG) --early $(ECO_FINAL_DEF) --out build/signoff/early_eco
 
 # CI: the ECO level through its routed stage
 eco_ci: kit_update check_kit_update check_kit_update_bad eco_banned eco_banned_bad check_floorplan_eco check_floorplan_eco_bad \
-  eco_stage_checks eco_early equivalence_eco equivalence_eco_frozen equivalence_eco_frozen_bad
+  eco_stage_checks check_clocks_eco eco_early equivalence_eco equivalence_eco_frozen equivalence_eco_frozen_bad
 	$(MAKE) --no-print-directory SCAN_DIR=build/scan_eco SCAN_STAGE=eco SCAN_SOURCE=$(ECO_RESULTS)/6_final.odb scan_shift_sim

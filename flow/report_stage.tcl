@@ -81,6 +81,76 @@ foreach pin [get_pins -of_objects [lsort -unique $port_registers] -filter "is_cl
 puts $summary [format "port registers: %d, farthest from its clock's mean by %.3f ns (%s)" \
   [llength [lsort -unique $port_registers]] $worst $worst_pin]
 
+# CLOCK TREE
+
+# The clk_core tree is walked from its port. A cell with an input on a tree
+# net and an X, Y or GCLK output that drives a net is part of the tree, and
+# every other load is a sink. Only those outputs are followed, so the walk
+# stops at the registers. A gate copy has "_copy_" in its name.
+set block [ord::get_db_block]
+set queue [list [list [[$block findBTerm clk_core] getNet] 0]]
+set tree_cells {}
+set buffers {}
+set others {}
+set inverters 0
+set originals 0
+set copies 0
+set fewest_stages ""
+set most_stages ""
+set worst_slew 0.0
+set worst_net ""
+for {set next 0} {$next < [llength $queue]} {incr next} {
+  lassign [lindex $queue $next] net level
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} { continue }
+    set pin [sta::db_to_sta_pin $iterm]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_net [$net getName]
+    }
+    set inst [$iterm getInst]
+    set output ""
+    foreach candidate [$inst getITerms] {
+      if {[$candidate getIoType] eq "OUTPUT" && [[$candidate getMTerm] getName] in {X Y GCLK}
+          && [$candidate getNet] ne "NULL"} {
+        set output $candidate
+      }
+    }
+    if {$output eq ""} {
+      if {$fewest_stages eq "" || $level < $fewest_stages} { set fewest_stages $level }
+      if {$most_stages eq "" || $level > $most_stages} { set most_stages $level }
+      continue
+    }
+    if {[dict exists $tree_cells $inst]} { continue }
+    dict set tree_cells $inst 1
+    set master [[$inst getMaster] getName]
+    if {[[$output getMTerm] getName] eq "GCLK"} {
+      if {[string match *_copy_* [$inst getName]]} { incr copies } else { incr originals }
+    } elseif {[regexp {__(clk)?inv_} $master]} {
+      incr inverters
+    } elseif {[regexp {__(clk)?(buf|dlygate|dlymetal)} $master]} {
+      dict incr buffers $master
+    } else {
+      dict incr others $master
+    }
+    lappend queue [list [$output getNet] [expr {$level + 1}]]
+  }
+}
+
+proc count_list {counts} {
+  set entries {}
+  dict for {master count} $counts {
+    lappend entries "$master $count"
+  }
+  return [join $entries ", "]
+}
+puts $summary [format "clock tree clk_core: %d cells, %d buffers (%s), %d inverters, %d clock gates (%d originals, %d copies), %d others (%s), stages %s to %s" \
+  [dict size $tree_cells] [::tcl::mathop::+ 0 {*}[dict values $buffers]] [count_list $buffers] $inverters \
+  [expr {$originals + $copies}] $originals $copies [::tcl::mathop::+ 0 {*}[dict values $others]] [count_list $others] \
+  $fewest_stages $most_stages]
+puts $summary [format "clock tree clk_core nets: %d nets, worst slew %.3f ns at %s" [llength $queue] $worst_slew $worst_net]
+
 # SRAM ADDRESS PINS
 
 # Slew as the timer converts it to the SRAM view's 10% to 90% thresholds.
@@ -106,7 +176,6 @@ close $pins
 
 # AREA
 
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_area [l_core_area $block]
 set cells 0
