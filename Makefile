@@ -22,7 +22,7 @@ CTS_SETTINGS = $(COMMON_SETTINGS) $(FLOW_SDC_FILES) flow/cts.mk flow/pre_cts.tcl
 ROUTE_SETTINGS = $(COMMON_SETTINGS) flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl \
   flow/post_detail_route.tcl flow/tie_padding.tcl tools/routed_repair.tcl
 
-.PHONY: all synth floorplan place cts route final views views_eco pin_order pin_order_eco pin_order_compare picture layout_picture layout_picture_eco check_floorplan check_floorplan_routed \
+.PHONY: all synth floorplan place cts route final views views_eco pin_order pin_order_eco pin_order_compare pin_order_handoff pin_order_handoff_bad picture layout_picture layout_picture_eco check_floorplan check_floorplan_routed \
   check_floorplan_bad FORCE
 
 all: place picture check_floorplan
@@ -281,6 +281,26 @@ pin_order_compare: $(STAMPS)/pin_order.sha256 $(STAMPS)/pin_order_eco.sha256
 	  cmp $(VIEWS_DIR)/$$file $(VIEWS_DIR_eco)/$$file || exit 1; done
 	@test -n "$(wildcard $(VIEWS_DIR)/impatiens_pfb_pins_*.txt)" || { echo "no pin order files in $(VIEWS_DIR)"; exit 1; }
 	@echo "pin order: the two levels' files are equal"
+
+# Both levels' pin order files must equal release 1.0's, which the top is
+# built against (handoff/pin_order, written by this flow from that release's
+# final layout). The bad case moves one pin by 2 um in a copy.
+HANDOFF_PINS = handoff/pin_order
+PIN_ORDER_BAD_DIR = $(FLOW_DIR)/pin_order_bad
+
+pin_order_handoff: $(STAMPS)/pin_order.sha256 $(STAMPS)/pin_order_eco.sha256
+	python3 scripts/compare_pin_order.py $(HANDOFF_PINS) $(VIEWS_DIR)
+	python3 scripts/compare_pin_order.py $(HANDOFF_PINS) $(VIEWS_DIR_eco)
+
+pin_order_handoff_bad: $(STAMPS)/pin_order.sha256
+	rm -rf $(PIN_ORDER_BAD_DIR) && mkdir -p $(PIN_ORDER_BAD_DIR) && cp $(VIEWS_DIR)/impatiens_pfb_pins_*.txt $(PIN_ORDER_BAD_DIR)/
+	awk 'NR == 2 { $$5 = sprintf("%.3f", $$5 + 2.0) } { print }' $(VIEWS_DIR)/impatiens_pfb_pins_fft.txt \
+	  > $(PIN_ORDER_BAD_DIR)/impatiens_pfb_pins_fft.txt
+	@if python3 scripts/compare_pin_order.py $(HANDOFF_PINS) $(PIN_ORDER_BAD_DIR); then \
+	  echo "compare_pin_order passed a moved pin"; exit 1; \
+	else \
+	  echo "compare_pin_order rejected the moved pin, as it must"; \
+	fi
 
 # PICTURE AND CHECKS
 
