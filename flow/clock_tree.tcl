@@ -2,66 +2,119 @@ source [file join [file dirname [info script]] geometry.tcl]
 
 # The flow sources this inside a procedure, and the procedures below share
 # these names.
-global block db shape dbu buffer gate_master middle_master obstructions arm_macro_top occupied row_list \
-  region_boxes tree_cells tree_nets rows west_east hub_x hub_y leaf_load leaf_span tap_buffers
+global block db shape dbu obstructions occupied row_list region_boxes tree_cells tree_nets \
+  wire_cap input_caps register_cap macro_cap table_loads delay_table slew_table tree_slew leaf_slew leaf_limit leaf_reach group_leaves local_span sized_leaves tap_buffers
 
 # CLOCK PLAN
 
-# clk_core enters on the west edge in the middle band and is carried along
-# that band to a hub in the middle of the corridor, which lies about as far
-# from the west column's corners as from the far end of the south-east arm.
-# From the hub, one branch buffer for each direction feeds a chain of the same
-# number of buffers for each tap, running up or down the corridor and then
-# along a band, or out into the arm. Below a tap a register sits behind an
-# upper buffer, then either its clock gate or a small buffer and a middle
-# buffer, then a leaf buffer. The small buffer makes up for the gate's longer
-# delay, so gated and free registers and the SRAM clock pins come out alike.
+# clk_core enters on the west edge in the middle band. The root buffer at the
+# pin drives the trunk east along the band to one trunk repeater, whose net is
+# the spine: it runs on along the band to the corridor, past the sink-weighted
+# centre. Every path then passes the same seven stages. A rib buffer on the
+# spine drives each region, a region buffer each sub-region and a tap buffer
+# each tap. Below a tap, a clock gate or, for free registers, a matching
+# buffer drives the leaf buffers, and each leaf buffer one cluster of
+# registers. Groups are cut by estimated load and span, so every net stays
+# within its driver's slew at the slow corner. Taps that still arrive early
+# get one pad buffer ahead of their tap buffer, the eighth stage.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set shape [outline]
 set dbu [dict get $shape dbu]
-set buffer [$db findMaster sky130_fd_sc_hd__clkbuf_16]
-set gate_master [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
-# A clock gate is slower than a buffer, so each middle buffer gets a small
-# buffer of its own ahead of it, and gated and free registers come out alike.
-set middle_master [$db findMaster sky130_fd_sc_hd__clkbuf_8]
-
-set stage_length 800.0  ;# um of trunk wire between buffers, at most
-set tap_load 800        ;# registers per tap, about
-set leaf_load 20        ;# clock pins per leaf buffer, at most
-set leaf_span 100.0     ;# um across a leaf's pins, at most
-set middle_load 8       ;# buffers or clock gates driven by one buffer or gate, at most
-set middle_span 200.0   ;# um across the cells that one buffer or gate drives, at most
 
 proc um {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])} }
+proc master {name} { [ord::get_db] findMaster sky130_fd_sc_hd__$name }
+
+# LOADS
+
+# Clock pin capacitance in fF (slow corner Liberty), and wire capacitance per
+# um as the flow estimates a clock net on met3.
+set wire_cap 0.215
+set input_caps {clkbuf_2 1.8 clkbuf_4 2.1 clkbuf_8 3.9 clkbuf_16 7.5 sdlclkp_2 3.4 sdlclkp_4 4.0}
+set register_cap 1.7
+set macro_cap 6.9
+
+# Delay and output slew in ns at the slow corner, with 0.3 ns at the input,
+# for loads of 8, 30, 60, 100, 150, 200 and 250 fF (from the kit's Liberty).
+set table_loads {8 30 60 100 150 200 250}
+set delay_table {
+  clkbuf_2 {0.30 0.42 0.58 0.79 1.06 1.32 1.58}
+  clkbuf_4 {0.35 0.42 0.51 0.62 0.76 0.90 1.04}
+  clkbuf_8 {0.33 0.37 0.42 0.49 0.57 0.64 0.72}
+  clkbuf_16 {0.33 0.36 0.39 0.43 0.48 0.52 0.57}
+  sdlclkp_2 {0.40 0.51 0.64 0.81 1.02 1.24 1.45}
+  sdlclkp_4 {0.40 0.47 0.55 0.65 0.76 0.88 1.00}
+}
+set slew_table {
+  clkbuf_2 {0.09 0.27 0.51 0.83 1.24 1.65 2.05}
+  clkbuf_4 {0.07 0.17 0.30 0.47 0.69 0.92 1.14}
+  clkbuf_8 {0.06 0.11 0.18 0.28 0.40 0.53 0.65}
+  clkbuf_16 {0.05 0.08 0.13 0.18 0.25 0.32 0.39}
+  sdlclkp_2 {0.10 0.27 0.49 0.80 1.19 1.57 1.96}
+  sdlclkp_4 {0.09 0.18 0.30 0.47 0.69 0.91 1.12}
+}
+set tree_slew 0.32    ;# ns on a net inside the tree at the slow corner, at most, with room for routing
+set leaf_slew 0.15    ;# ns at a clock pin at the slow corner on the table
+
+proc table_value {table cell load} {
+  set values [dict get $table $cell]
+  set loads $::table_loads
+  if {$load <= [lindex $loads 0]} { return [lindex $values 0] }
+  for {set i 1} {$i < [llength $loads]} {incr i} {
+    if {$load <= [lindex $loads $i] || $i == [llength $loads] - 1} {
+      set low [lindex $loads [expr {$i - 1}]]
+      set share [expr {($load - $low) / double([lindex $loads $i] - $low)}]
+      return [expr {[lindex $values [expr {$i - 1}]] + $share * ([lindex $values $i] - [lindex $values [expr {$i - 1}]])}]
+    }
+  }
+}
+
+# The cell among the candidates whose delay at this load comes nearest to the
+# target within the slew limit; the strongest if none keeps the limit.
+proc matched_cell {candidates load target slew} {
+  set best [lindex $candidates end]
+  set best_error 1e18
+  foreach cell $candidates {
+    if {[table_value $::slew_table $cell $load] > $slew} { continue }
+    set error [expr {abs([table_value $::delay_table $cell $load] - $target)}]
+    if {$error < $best_error} {
+      set best $cell
+      set best_error $error
+    }
+  }
+  return $best
+}
+
+proc input_cap {name} { dict get $::input_caps $name }
+
+# Rectilinear Steiner length of a net, estimated from the box around its pins.
+proc wire_length {items} {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  expr {max($width + $height, 0.7 * sqrt([llength $items] * $width * $height))}
+}
+
+# Items are {x y object cap}; the driver stands at x, y.
+proc net_load {x y items} {
+  set load 0.0
+  foreach item $items {
+    set load [expr {$load + [lindex $item 3]}]
+  }
+  expr {$load + $::wire_cap * [wire_length [concat [list [list $x $y]] $items]]}
+}
 
 # MACRO OBSTRUCTIONS
 
-# Trunk wires run on met3 and met4, which the SRAMs block, so no trunk
-# segment may cross one, and no clock cell is put down on one.
+# No clock cell is put down on an SRAM or in the 3 um around it.
 set obstructions {}
-set arm_macro_top 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} { continue }
   set box [$inst getBBox]
   lappend obstructions [list [expr {[um [$box xMin]] - 3}] [expr {[um [$box yMin]] - 3}] \
     [expr {[um [$box xMax]] + 3}] [expr {[um [$box yMax]] + 3}]]
-  if {[um [$box xMin]] > [dict get $shape notch_x]} {
-    set arm_macro_top [expr {max($arm_macro_top, [um [$box yMax]])}]
-  }
-}
-
-proc crosses_macro {x0 y0 x1 y1} {
-  set left [expr {min($x0, $x1)}]
-  set right [expr {max($x0, $x1)}]
-  set bottom [expr {min($y0, $y1)}]
-  set top [expr {max($y0, $y1)}]
-  foreach box $::obstructions {
-    lassign $box bx0 by0 bx1 by1
-    if {$left < $bx1 && $right > $bx0 && $bottom < $by1 && $top > $by0} { return 1 }
-  }
-  return 0
 }
 
 # A point on a macro moves to the nearest of its edges.
@@ -88,29 +141,71 @@ proc centre_of {items} {
   list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]
 }
 
-# Items are {x y object}. They are halved along the longer side until each
-# group has at most limit items within span um.
-proc split_groups {items limit span} {
-  if {[llength $items] == 0} {
-    return {}
-  }
+proc halves {items} {
   set xs [lmap item $items {lindex $item 0}]
   set ys [lmap item $items {lindex $item 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $items] == 1 || ([llength $items] <= $limit && $width + $height <= $span)} {
-    return [list $items]
-  }
   set items [lsort -real -index [expr {$width >= $height ? 0 : 1}] $items]
   set half [expr {[llength $items] / 2}]
-  concat [split_groups [lrange $items 0 [expr {$half - 1}]] $limit $span] \
-    [split_groups [lrange $items $half end] $limit $span]
+  list [lrange $items 0 [expr {$half - 1}]] [lrange $items $half end]
+}
+
+proc span_of {items} {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+# A group straddles an SRAM when one lies across its box, so that its wires
+# would run round the macro.
+proc straddles_macro {items} {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  foreach box $::obstructions {
+    lassign $box bx0 by0 bx1 by1
+    if {($by0 > $y0 && $by1 < $y1 && $bx0 < $x1 && $bx1 > $x0) || ($bx0 > $x0 && $bx1 < $x1 && $by0 < $y1 && $by1 > $y0)} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Items are halved along the longer side until each group has at most limit
+# items within span um.
+proc split_groups {items limit span} {
+  if {[llength $items] == 0} {
+    return {}
+  }
+  if {[llength $items] == 1 || ([llength $items] <= $limit && [span_of $items] <= $span)} {
+    return [list $items]
+  }
+  lassign [halves $items] first second
+  concat [split_groups $first $limit $span] [split_groups $second $limit $span]
+}
+
+# The same, until a driver at the centre of each group sees at most limit fF.
+proc split_load {items limit span} {
+  if {[llength $items] == 0} {
+    return {}
+  }
+  if {[llength $items] == 1 || ([net_load {*}[centre_of $items] $items] <= $limit && [span_of $items] <= $span \
+      && ![straddles_macro $items])} {
+    return [list $items]
+  }
+  lassign [halves $items] first second
+  concat [split_load $first $limit $span] [split_load $second $limit $span]
 }
 
 proc pin_item {iterm} {
   set inst [$iterm getInst]
   set box [expr {[[$inst getMaster] isBlock] ? [$iterm getBBox] : [$inst getBBox]}]
-  list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]] $iterm
+  list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]] $iterm \
+    [expr {[[$inst getMaster] isBlock] ? $::macro_cap : $::register_cap}]
 }
 
 # The SRAM address registers are closed to repair, so they are opened while
@@ -244,177 +339,19 @@ proc place_at {inst x y} {
   set ::occupied($site_y) [lsort -integer -index 0 $spans]
 }
 
-# CLOCK GATES
-
-# A gate is copied until each copy clocks one compact group of registers,
-# and each copy stands at the centre of its group. Placement alone puts a gate
-# beside the logic of its enable, which may be far from its registers.
-set clock_net [[$block findBTerm clk_core] getNet]
-set copies 0
-set gate_count 0
-foreach iterm [$clock_net getITerms] {
-  set gate [$iterm getInst]
-  set gated [$gate findITerm GCLK]
-  if {![$iterm isInputSignal] || $gated eq "NULL" || [$gated getNet] eq "NULL"} { continue }
-  $gate swapMaster $gate_master
-  set registers {}
-  foreach load [[$gated getNet] getITerms] {
-    if {[$load isInputSignal]} { lappend registers [pin_item $load] }
-  }
-  set groups [split_groups $registers [expr {$leaf_load * $middle_load}] $middle_span]
-  place_at $gate {*}[centre_of [lindex $groups 0]]
-  set index 1
-  foreach group [lrange $groups 1 end] {
-    set copy [odb::dbInst_create $block $gate_master "[$gate getName]_copy_$index"]
-    foreach pin {CLK GATE SCE} {
-      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-    }
-    set net [odb::dbNet_create $block "[[$gated getNet] getName]_copy_$index"]
-    [$copy findITerm GCLK] connect $net
-    foreach register $group {
-      move_sink [lindex $register 2] $net
-    }
-    place_at $copy {*}[centre_of $group]
-    incr copies
-    incr index
-  }
-  incr gate_count
-}
-
-# SINKS
-
-set clock_pin [[$block findBTerm clk_core] getBBox]
-set root_x [um [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]]
-set root_y [um [expr {([$clock_pin yMin] + [$clock_pin yMax]) / 2}]]
-set hub_y $root_y
-
-set west_east 0
-set rows {}
-foreach box $obstructions {
-  if {[lindex $box 0] < [dict get $shape notch_x]} {
-    set west_east [expr {max($west_east, [lindex $box 2])}]
-    lappend rows [list [lindex $box 1] [lindex $box 3]]
-  }
-}
-set rows [lsort -unique -real -index 0 $rows]
-set hub_x [expr {($west_east + [dict get $shape notch_x]) / 2.0}]
-
-# Zones are the bands of the west column, the corridor, and the arm above and
-# below its SRAMs. A point beside a macro row goes to the nearer band.
-proc zone_of {x y} {
-  if {$x > [dict get $::shape notch_x] - [dict get $::shape core_x0]} {
-    return [expr {$y > $::arm_macro_top ? "arm_upper" : "arm_lower"}]
-  }
-  if {$x > $::west_east} { return corridor }
-  set band 0
-  foreach row $::rows {
-    lassign $row y0 y1
-    if {$y >= $y1 || ($y > $y0 && $y - $y0 > $y1 - $y)} {
-      incr band
-    }
-  }
-  return band_$band
-}
-
-# A clock gate weighs as many as the registers behind it, so that the taps
-# share the registers evenly.
-array set zone_sinks {}
-array set zone_weight {}
-foreach iterm [$clock_net getITerms] {
-  if {![$iterm isInputSignal]} { continue }
-  set weight 1
-  set gated [[$iterm getInst] findITerm GCLK]
-  if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
-    set weight [expr {[llength [[$gated getNet] getITerms]] - 1}]
-  }
-  lassign [pin_item $iterm] x y
-  set zone [zone_of $x $y]
-  lappend zone_sinks($zone) [list $x $y $weight $iterm]
-  set zone_weight($zone) [expr {[info exists zone_weight($zone)] ? $zone_weight($zone) + $weight : $weight}]
-}
-
-# TAPS
-
-# A zone is cut into stretches of equal weight, along x in the bands and the
-# arm and along y in the corridor. The tap stands at the weighted centre of
-# its stretch.
-set taps {}
-foreach zone [lsort [array names zone_sinks]] {
-  set count [expr {max(1, round(double($zone_weight($zone)) / $tap_load))}]
-  set axis [expr {$zone eq "corridor" ? 1 : 0}]
-  set sinks [lsort -real -index $axis $zone_sinks($zone)]
-  set share [expr {double($zone_weight($zone)) / $count}]
-  set group {}
-  set weight 0
-  set done 0
-  foreach sink $sinks {
-    lappend group $sink
-    incr weight [lindex $sink 2]
-    if {($weight >= $share - 0.5 && $done < $count - 1) || $sink eq [lindex $sinks end]} {
-      set sum_x 0.0
-      set sum_y 0.0
-      foreach member $group {
-        lassign $member x y member_weight
-        set sum_x [expr {$sum_x + $x * $member_weight}]
-        set sum_y [expr {$sum_y + $y * $member_weight}]
-      }
-      lappend taps [list $zone {*}[clear_of_macros [expr {$sum_x / $weight}] [expr {$sum_y / $weight}]] $group]
-      set group {}
-      set weight 0
-      incr done
-    }
-  }
-}
-
-# ROUTES
-
-# A chain leaves the hub along y to a free height, runs along x and turns to
-# its tap. The free height is the tap's own unless that run would cross a
-# macro, as in the lower arm, where the run passes below or above the SRAMs.
-proc route_to {x y} {
-  set heights [list $y [expr {[dict get $::shape core_y0] + 20}] [expr {$::arm_macro_top + 20}]]
-  foreach height $heights {
-    if {![crosses_macro $::hub_x $::hub_y $::hub_x $height] && ![crosses_macro $::hub_x $height $x $height] \
-        && ![crosses_macro $x $height $x $y]} {
-      return [list [list $::hub_x $::hub_y] [list $::hub_x $height] [list $x $height] [list $x $y]]
-    }
-  }
-  error "Clock tree: no route from the hub to a tap at ($x, $y) clear of the SRAMs"
-}
-
-proc route_length {points} {
-  set length 0.0
-  for {set i 1} {$i < [llength $points]} {incr i} {
-    lassign [lindex $points [expr {$i - 1}]] x0 y0
-    lassign [lindex $points $i] x1 y1
-    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
-  }
-  return $length
-}
-
-proc point_along {points distance} {
-  for {set i 1} {$i < [llength $points]} {incr i} {
-    lassign [lindex $points [expr {$i - 1}]] x0 y0
-    lassign [lindex $points $i] x1 y1
-    set step [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    if {$distance <= $step || $i == [llength $points] - 1} {
-      set share [expr {$step > 0 ? min(1.0, $distance / $step) : 0.0}]
-      return [list [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
-    }
-    set distance [expr {$distance - $step}]
-  }
-}
-
 # BUFFERS
 
 set tree_cells {}
 set tree_nets {}
+set sized_leaves {}
+set sized_locals {}
+set sized_taps {}
 
-proc add_buffer {name input x y {master ""}} {
+proc add_buffer {name size input x y} {
   if {[$::block findInst $name] ne "NULL"} {
     error "Clock tree: $name exists already, so the tree was built before"
   }
-  set inst [odb::dbInst_create $::block [expr {$master eq "" ? $::buffer : $master}] $name]
+  set inst [odb::dbInst_create $::block [master $size] $name]
   if {$input ne "NULL"} {
     [$inst findITerm A] connect $input
   }
@@ -424,143 +361,305 @@ proc add_buffer {name input x y {master ""}} {
   place_at $inst $x $y
   lappend ::tree_cells $inst
   lappend ::tree_nets $output
-  return $output
+  return $inst
 }
 
-# Stages buffers from the start of the route to its end, so that each one
-# drives the wire to the next.
-proc add_chain {name input points stages} {
-  set length [route_length $points]
-  set net $input
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    set distance [expr {$stages > 1 ? $length * $stage / double($stages - 1) : $length}]
-    set net [add_buffer "${name}_$stage" $net {*}[point_along $points $distance]]
+proc output_of {inst} { [$inst findITerm X] getNet }
+
+# LOCAL GROUPS
+
+# A gate, or a matching buffer for free registers, stands at the centre of its
+# group with its leaf buffers beside it, and each leaf drives one cluster of
+# the group's clock pins from there. The gate's own net is then short, and
+# the leaves carry the wire. A leaf's cluster is halved until its load keeps
+# the clock pin slew, and a group until it needs at most six leaves.
+set leaf_limit 90.0    ;# fF on a leaf buffer, at most
+set leaf_reach 350.0   ;# um from a leaf buffer to its farthest clock pin, at most
+set group_leaves 6
+set local_span 700.0   ;# um across a group's clock pins, at most
+
+proc reach_of {x y items} {
+  tcl::mathfunc::max {*}[lmap item $items {expr {abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y)}}]
+}
+
+proc clusters_from {x y items limit} {
+  if {[llength $items] <= 1 || ([net_load $x $y $items] <= $limit && [reach_of $x $y $items] <= $::leaf_reach)} {
+    return [list $items]
   }
-  return $net
+  lassign [halves $items] first second
+  concat [clusters_from $x $y $first $limit] [clusters_from $x $y $second $limit]
 }
 
-# Leaf buffers on the given net, each for a group of clock pins; returns
-# them as items for the level above.
-proc add_leaves {name net pins} {
-  set leaves {}
+proc local_groups {pins} {
+  lassign [clear_of_macros {*}[centre_of $pins]] x y
+  set clusters [clusters_from $x $y $pins $::leaf_limit]
+  set heaviest [tcl::mathfunc::max {*}[lmap cluster $clusters {net_load $x $y $cluster}]]
+  if {([llength $clusters] <= $::group_leaves && $heaviest <= $::leaf_limit && [span_of $pins] <= $::local_span \
+      && [reach_of $x $y $pins] <= $::leaf_reach \
+      && ![straddles_macro $pins]) || [llength $pins] <= 1} {
+    return [list [list $x $y $clusters]]
+  }
+  lassign [halves $pins] first second
+  concat [local_groups $first] [local_groups $second]
+}
+
+# Leaf buffers at x, y, one for each cluster, each the smallest that keeps
+# its clock pins' slew; returns the load that they put on their driver.
+proc add_leaves {name x y clusters driver_net} {
+  set load 0.0
   set index 0
-  foreach group [split_groups $pins $::leaf_load $::leaf_span] {
-    set output [add_buffer "${name}_leaf_$index" $net {*}[centre_of $group]]
-    foreach pin $group {
-      move_sink [lindex $pin 2] $output
+  foreach cluster $clusters {
+    set pins_load [net_load $x $y $cluster]
+    set size clkbuf_16
+    foreach cell {clkbuf_4 clkbuf_8 clkbuf_16} {
+      if {[table_value $::slew_table $cell $pins_load] <= $::leaf_slew} {
+        set size $cell
+        break
+      }
     }
-    lappend leaves [list {*}[centre_of $group] [lindex $::tree_cells end]]
+    set leaf [add_buffer ${name}_leaf_$index $size $driver_net $x $y]
+    lappend ::sized_leaves [list $leaf $pins_load {clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16} $::leaf_slew]
+    foreach pin $cluster {
+      move_sink [lindex $pin 2] [output_of $leaf]
+    }
+    set load [expr {$load + [input_cap $size]}]
     incr index
   }
-  return $leaves
+  expr {$load + $::wire_cap * 10.0 * [llength $clusters]}
 }
 
-# TRUNK
+# CLOCK GATES
 
-# The sinks leave the port's net first, so that it keeps only the root.
-foreach tap $taps {
-  foreach member [lindex $tap 3] {
-    move_sink [lindex $member 3] NULL
+set clock_net [[$block findBTerm clk_core] getNet]
+set locals {}
+set free {}
+set gate_count 0
+set copies 0
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} { continue }
+  set gate [$iterm getInst]
+  set gated [$gate findITerm GCLK]
+  if {$gated eq "NULL" || [$gated getNet] eq "NULL"} {
+    lappend free [pin_item $iterm]
+    continue
   }
+  set gated_net [$gated getNet]
+  set registers {}
+  foreach load [$gated_net getITerms] {
+    if {[$load isInputSignal]} { lappend registers [pin_item $load] }
+  }
+  set index 0
+  foreach group [local_groups $registers] {
+    lassign $group x y clusters
+    if {$index == 0} {
+      set cell $gate
+      set net $gated_net
+    } else {
+      set cell [odb::dbInst_create $block [master sdlclkp_4] "[$gate getName]_copy_$index"]
+      foreach pin {CLK GATE SCE} {
+        [$cell findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated_net getName]_copy_$index"]
+      [$cell findITerm GCLK] connect $net
+      incr copies
+    }
+    set load [add_leaves clock_gate_${gate_count}_$index $x $y $clusters $net]
+    place_at $cell $x $y
+    lappend locals [list $x $y $cell $load gate]
+    incr index
+  }
+  incr gate_count
 }
 
-set root_points [list [list $root_x $root_y] [list $hub_x $hub_y]]
-set root_stages [expr {1 + int(ceil([route_length $root_points] / $stage_length))}]
-set hub [add_chain clock_root $clock_net $root_points $root_stages]
+# FREE REGISTERS
 
-set longest 0.0
-set routes {}
-foreach tap $taps {
-  lassign $tap zone x y
-  set points [route_to $x $y]
-  lappend routes $points
-  set longest [expr {max($longest, [route_length $points])}]
+# An SRAM clock pin lies on the macro's edge, away from the registers, and a
+# leaf that reached it from a register group broke the clock pin slew. Each
+# gets a matching buffer and a leaf of its own at the pin.
+set matches 0
+set registers {}
+foreach pin $free {
+  if {![[[[lindex $pin 2] getInst] getMaster] isBlock]} {
+    lappend registers $pin
+    continue
+  }
+  lassign [clear_of_macros {*}[lrange $pin 0 1]] x y
+  set match [add_buffer clock_match_$matches clkbuf_4 NULL $x $y]
+  set load [add_leaves clock_match_$matches $x $y [list [list $pin]] [output_of $match]]
+  lappend locals [list $x $y $match $load match]
+  incr matches
 }
-set stages [expr {1 + int(ceil($longest / $stage_length))}]
+foreach group [local_groups $registers] {
+  lassign $group x y clusters
+  set match [add_buffer clock_match_$matches clkbuf_4 NULL $x $y]
+  set load [add_leaves clock_match_$matches $x $y $clusters [output_of $match]]
+  lappend locals [list $x $y $match $load match]
+  incr matches
+}
 
-array set branches {}
-set tap_index 0
-set gate_index 0
-set tap_buffers {}
-foreach tap $taps points $routes {
-  lassign $tap zone x y members
-  lassign [lindex $points 1] turn_x turn_y
-  lassign [lindex $points 2] run_x run_y
-  if {$turn_y > $hub_y + 1} {
-    set direction north
-  } elseif {$turn_y < $hub_y - 1} {
-    set direction south
-  } elseif {$run_x < $hub_x} {
-    set direction west
+# The gates are sized so that their delays come near the slowest gate's, and
+# the matching buffers to the same delay.
+set target 0.0
+foreach local $locals {
+  set target [expr {max($target, [table_value $delay_table sdlclkp_4 [lindex $local 3]])}]
+}
+set local_items {}
+foreach local $locals {
+  lassign $local x y cell load kind
+  if {$kind eq "gate"} {
+    set size [matched_cell {sdlclkp_2 sdlclkp_4} $load $target $tree_slew]
+    $cell swapMaster [master $size]
+    set input [$cell findITerm CLK]
+    lappend sized_locals [list $cell $load {sdlclkp_2 sdlclkp_4} $tree_slew]
   } else {
-    set direction east
+    set size [matched_cell {clkbuf_2 clkbuf_4 clkbuf_8} $load $target $tree_slew]
+    $cell swapMaster [master $size]
+    set input [$cell findITerm A]
+    lappend sized_locals [list $cell $load {clkbuf_2 clkbuf_4 clkbuf_8} $tree_slew]
   }
-  if {![info exists branches($direction)]} {
-    set branches($direction) [add_buffer clock_branch_$direction $hub $hub_x $hub_y]
-  }
-  set name clock_tap_$tap_index
-  set net [add_chain $name $branches($direction) $points $stages]
-  lappend tap_buffers [lindex $tree_cells end]
-
-  # LOCAL TREE
-
-  # Middle buffers and clock gates hang in groups on upper buffers, which
-  # keep the load on the tap's own net small.
-  set pins {}
-  set middles {}
-  foreach member $members {
-    set iterm [lindex $member 3]
-    set gated [[$iterm getInst] findITerm GCLK]
-    if {$gated eq "NULL"} {
-      lappend pins [pin_item $iterm]
-      continue
-    }
-    set registers {}
-    foreach load [[$gated getNet] getITerms] {
-      if {[$load isInputSignal]} { lappend registers [pin_item $load] }
-    }
-    add_leaves "${name}_gate_[incr gate_index]" [$gated getNet] $registers
-    lappend middles [lreplace [pin_item $iterm] 2 2 $iterm]
-  }
-  set middle_index 0
-  foreach group [split_groups [add_leaves $name NULL $pins] $middle_load $middle_span] {
-    set output [add_buffer "${name}_middle_$middle_index" NULL {*}[centre_of $group]]
-    foreach leaf $group {
-      [[lindex $leaf 2] findITerm A] connect $output
-    }
-    set middle [lindex $tree_cells end]
-    set input [add_buffer "${name}_middle_${middle_index}_delay" NULL {*}[centre_of $group] $middle_master]
-    [$middle findITerm A] connect $input
-    lappend middles [list {*}[centre_of $group] [[lindex $tree_cells end] findITerm A]]
-    incr middle_index
-  }
-  set upper_index 0
-  foreach group [split_groups $middles $middle_load $middle_span] {
-    set output [add_buffer "${name}_upper_$upper_index" $net {*}[centre_of $group]]
-    foreach middle $group {
-      move_sink [lindex $middle 2] $output
-    }
-    incr upper_index
-  }
-  incr tap_index
+  lappend local_items [list $x $y $input [input_cap $size]]
 }
-puts [format "Clock tree: %d clock gates with %d copies, %d taps, %d stages to the hub, %d from a branch to each tap, %d buffers" \
-  $gate_count $copies [llength $taps] $root_stages $stages [llength $tree_cells]]
+puts [format "Clock tree: gates and matching buffers aimed at %.3f ns" $target]
+
+# TAPS AND REGIONS
+
+# Gates and matching buffers are grouped into taps, taps into sub-regions and
+# sub-regions into regions. A tap's buffer stands at the centre of its
+# sub-region, and each region's buffers at a node between the spine and the
+# region's sub-regions.
+set tap_limit 150.0        ;# fF of a tap's gates and their wire, at most
+set tap_span 400.0
+set subregion_taps 6
+set subregion_span 700.0
+set region_subregions 8
+set region_span 2600.0
+
+set taps [lmap group [split_load $local_items $tap_limit $tap_span] {
+  list {*}[clear_of_macros {*}[centre_of $group]] $group
+}]
+set subregions [lmap group [split_groups $taps $subregion_taps $subregion_span] {
+  list {*}[clear_of_macros {*}[centre_of $group]] $group
+}]
+set regions [split_groups $subregions $region_subregions $region_span]
+
+# TRUNK AND SPINE
+
+# The trunk runs east along the pin's band. Its second net, the spine, ends in
+# the corridor at the west column's east edge, so that the farthest registers
+# of the west column and of the arm lie about as far from it.
+set pin_box [[$block findBTerm clk_core] getBBox]
+set pin_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set spine_y [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+set spine_end 0.0
+foreach box $obstructions {
+  if {[lindex $box 0] < [dict get $shape notch_x]} {
+    set spine_end [expr {max($spine_end, [lindex $box 2] + 20.0)}]
+  }
+}
+set spine_start [expr {$pin_x + 0.55 * ($spine_end - $pin_x)}]
+
+foreach item $local_items {
+  move_sink [lindex $item 2] NULL
+}
+set root [add_buffer clock_root clkbuf_16 $clock_net $pin_x $spine_y]
+set trunk [add_buffer clock_trunk clkbuf_16 [output_of $root] $spine_start $spine_y]
+
+# A region's node splits the way from the spine to its farthest sub-region
+# evenly between the rib and the branch wires.
+proc manhattan {x0 y0 x1 y1} { expr {abs($x1 - $x0) + abs($y1 - $y0)} }
+
+proc region_node {attach_x attach_y region} {
+  lassign [centre_of $region] centre_x centre_y
+  set best {}
+  set best_reach 1e18
+  for {set step 0} {$step <= 20} {incr step} {
+    set x [expr {$attach_x + ($centre_x - $attach_x) * $step / 20.0}]
+    set y [expr {$attach_y + ($centre_y - $attach_y) * $step / 20.0}]
+    set reach [manhattan $attach_x $attach_y $x $y]
+    foreach subregion $region {
+      set reach [expr {max($reach, [manhattan $x $y {*}[lrange $subregion 0 1]])}]
+    }
+    if {$reach < $best_reach} {
+      set best [list $x $y]
+      set best_reach $reach
+    }
+  }
+  clear_of_macros {*}$best
+}
+
+set levels {rib {} branch {} tap {}}
+set tap_buffers {}
+set region_index 0
+foreach region $regions {
+  set attach_x [expr {min(max([lindex [centre_of $region] 0], $spine_start), $spine_end)}]
+  set rib [add_buffer clock_rib_$region_index clkbuf_16 [output_of $trunk] $attach_x $spine_y]
+  lassign [region_node $attach_x $spine_y $region] node_x node_y
+  set rib_loads {}
+  set subregion_index 0
+  foreach subregion $region {
+    lassign $subregion sub_x sub_y sub_taps
+    set branch [add_buffer clock_branch_${region_index}_$subregion_index clkbuf_16 [output_of $rib] $node_x $node_y]
+    lappend rib_loads [list $node_x $node_y $branch [input_cap clkbuf_16]]
+    set branch_loads {}
+    set tap_index 0
+    foreach tap $sub_taps {
+      set buffer [add_buffer clock_tap_${region_index}_${subregion_index}_$tap_index clkbuf_16 \
+        [output_of $branch] $sub_x $sub_y]
+      lappend branch_loads [list $sub_x $sub_y $buffer [input_cap clkbuf_16]]
+      foreach item [lindex $tap 2] {
+        move_sink [lindex $item 2] [output_of $buffer]
+      }
+      dict lappend levels tap [list $buffer [net_load $sub_x $sub_y [lindex $tap 2]]]
+      lappend tap_buffers $buffer
+      incr tap_index
+    }
+    dict lappend levels branch [list $branch [net_load $node_x $node_y $branch_loads]]
+    incr subregion_index
+  }
+  dict lappend levels rib [list $rib [net_load $attach_x $spine_y $rib_loads]]
+  incr region_index
+}
+
+# Within the rib and branch levels the buffers are sized so that their delays
+# come near the slowest one's. Tap buffers are sized later, on the estimate.
+foreach entry [dict get $levels tap] {
+  lappend sized_taps [list {*}$entry {clkbuf_4 clkbuf_8 clkbuf_16} $tree_slew]
+}
+foreach level {rib branch} {
+  set target 0.0
+  foreach entry [dict get $levels $level] {
+    set target [expr {max($target, [table_value $delay_table clkbuf_16 [lindex $entry 1]])}]
+  }
+  foreach entry [dict get $levels $level] {
+    lassign $entry buffer load
+    $buffer swapMaster [master [matched_cell {clkbuf_4 clkbuf_8 clkbuf_16} $load $target $tree_slew]]
+  }
+  puts [format "Clock tree: %s buffers aimed at %.3f ns" $level $target]
+}
 
 # BALANCE
 
-# Chains to near taps have short wires and arrive early. Each tap gets as many
-# further buffers ahead of it as bring the mean arrival at its registers, on
-# the estimate at the slow corner, within half a buffer of the latest tap.
+# Each tap that arrives early at its registers, on the estimate at the slow
+# corner, gets the one pad buffer ahead of its tap buffer whose delay at a
+# light load comes nearest to its lead. Then the gates, the matching buffers
+# and the leaf buffers are resized, within their slew limits, toward the mean
+# arrival of all registers.
+proc driven_net {inst} {
+  foreach pin {X GCLK} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+  }
+  return NULL
+}
+
 proc clock_pins_below {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} { continue }
     set inst [$iterm getInst]
-    set output [$inst findITerm X]
-    if {$output eq "NULL"} { set output [$inst findITerm GCLK] }
-    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-      lappend pins {*}[clock_pins_below [$output getNet]]
+    set output [driven_net $inst]
+    if {$output ne "NULL"} {
+      lappend pins {*}[clock_pins_below $output]
     } else {
       lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
     }
@@ -568,46 +667,140 @@ proc clock_pins_below {net} {
   return $pins
 }
 
-proc tap_latencies {} {
-  set means {}
-  foreach tap $::tap_buffers {
-    set sum 0.0
-    set count 0
-    foreach pin [clock_pins_below [[$tap findITerm X] getNet]] {
-      set arrival [get_property $pin arrival_max_rise]
-      if {$arrival eq "" || $arrival eq "INF"} { continue }
-      set sum [expr {$sum + $arrival}]
-      incr count
-    }
-    lappend means [expr {$sum / $count}]
+proc mean_arrival {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} { continue }
+    set sum [expr {$sum + $arrival}]
+    incr count
   }
-  return $means
+  expr {$count ? $sum / $count : 0.0}
+}
+
+# Resizes each cell, within its slew limit, so that the mean arrival at the
+# registers below it moves toward the target.
+proc resize_toward {entry target} {
+  lassign $entry inst load candidates slew
+  set current [string map {sky130_fd_sc_hd__ ""} [[$inst getMaster] getName]]
+  set mean [mean_arrival [clock_pins_below [driven_net $inst]]]
+  set wanted [expr {[table_value $::delay_table $current $load] + $target - $mean}]
+  set size [matched_cell $candidates $load $wanted $slew]
+  if {$size eq $current} { return 0 }
+  $inst swapMaster [master $size]
+  return 1
+}
+
+proc loads_of {inst} {
+  set loads {}
+  foreach iterm [[driven_net $inst] getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+  }
+  return $loads
 }
 
 set_propagated_clock [all_clocks]
-set pad_delay 0.25  ;# ns, one clkbuf_16 driving the next at the slow corner
-set pads 0
-for {set pass 0} {$pass < 2} {incr pass} {
+set sized [dict create]
+foreach entry [concat $sized_locals $sized_leaves] {
+  dict set sized [lindex $entry 0] $entry
+}
+set resized 0
+
+# Gates, matching buffers and leaves first, toward their own tap's mean.
+foreach round {1 2 3} {
   estimate_parasitics -placement
-  set means [tap_latencies]
-  set latest [tcl::mathfunc::max {*}$means]
-  foreach tap $tap_buffers mean $means {
-    set count [expr {int(round(($latest - $mean) / $pad_delay))}]
-    set input [$tap findITerm A]
-    lassign [$tap getLocation] x y
-    for {set index 0} {$index < $count} {incr index} {
-      set net [$input getNet]
-      $input disconnect
-      set output [add_buffer "[$tap getName]_pad_${pass}_$index" $net [um $x] [um $y]]
-      $input connect $output
-      incr pads
+  foreach tap $tap_buffers {
+    set target [mean_arrival [clock_pins_below [output_of $tap]]]
+    foreach local [loads_of $tap] {
+      if {[dict exists $sized $local]} { incr resized [resize_toward [dict get $sized $local] $target] }
+    }
+  }
+  estimate_parasitics -placement
+  foreach tap $tap_buffers {
+    set target [mean_arrival [clock_pins_below [output_of $tap]]]
+    foreach local [loads_of $tap] {
+      foreach leaf [loads_of $local] {
+        if {[dict exists $sized $leaf]} { incr resized [resize_toward [dict get $sized $leaf] $target] }
+      }
     }
   }
 }
+
+# Then each tap that arrives early gets one pad buffer ahead of it and a tap
+# buffer size, whose delays together come nearest to its lead. Three rounds,
+# each on a new estimate, correct what the table delays miss.
+set pad_delays {none 0.0 clkbuf_2 0.30 clkbuf_4 0.34 clkdlybuf4s18_2 0.45 clkdlybuf4s25_2 0.61 clkdlybuf4s50_2 1.00}
+set pad_of [dict create]
+foreach round {1 2 3} {
+  estimate_parasitics -placement
+  set means [lmap tap $tap_buffers {mean_arrival [clock_pins_below [output_of $tap]]}]
+  puts [format "Clock tree: round %d, tap means %.3f to %.3f ns" $round \
+    [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+  if {$round == 1} {
+    set latest [tcl::mathfunc::max {*}$means]
+  }
+  foreach entry $sized_taps mean $means {
+    lassign $entry tap load candidates slew
+    set lead [expr {$latest - $mean}]
+    set pad [expr {[dict exists $pad_of $tap] ? [dict get $pad_of $tap] : "NULL"}]
+    set pad_now [expr {$pad eq "NULL" ? "none" : [string map {sky130_fd_sc_hd__ ""} [[$pad getMaster] getName]]}]
+    set size_now [string map {sky130_fd_sc_hd__ ""} [[$tap getMaster] getName]]
+    set now [expr {[dict get $pad_delays $pad_now] + [table_value $delay_table $size_now $load]}]
+    set best [list $pad_now $size_now]
+    set best_error [expr {abs($lead)}]
+    foreach {pad_cell delay} $pad_delays {
+      if {$pad_cell eq "none" && $pad ne "NULL"} { continue }
+      foreach size $candidates {
+        if {[table_value $slew_table $size $load] > $slew} { continue }
+        set error [expr {abs($lead - $delay - [table_value $delay_table $size $load] + $now)}]
+        if {$error < $best_error - 0.05} {
+          set best [list $pad_cell $size]
+          set best_error $error
+        }
+      }
+    }
+    lassign $best pad_cell size
+    if {$size ne $size_now} {
+      $tap swapMaster [master $size]
+      incr resized
+    }
+    if {$pad_cell eq $pad_now} { continue }
+    if {$pad ne "NULL"} {
+      $pad swapMaster [master $pad_cell]
+      continue
+    }
+    set input [$tap findITerm A]
+    set net [$input getNet]
+    lassign [$tap getLocation] x y
+    $input disconnect
+    set pad [add_buffer "[$tap getName]_pad" $pad_cell $net [um $x] [um $y]]
+    $input connect [output_of $pad]
+    dict set pad_of $tap $pad
+  }
+}
+set pads [dict size $pad_of]
+
+# Last, every sized cell toward the mean of all registers.
+foreach round {1 2} {
+  estimate_parasitics -placement
+  set target [mean_arrival [clock_pins_below $clock_net]]
+  foreach entry [concat $sized_taps $sized_locals] {
+    incr resized [resize_toward $entry $target]
+  }
+  estimate_parasitics -placement
+  foreach entry $sized_leaves {
+    incr resized [resize_toward $entry $target]
+  }
+}
+
 estimate_parasitics -placement
-set means [tap_latencies]
-puts [format "Clock tree: %d buffers pad the taps, whose mean latencies now lie between %.3f and %.3f ns" \
-  $pads [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+set arrivals [lmap pin [clock_pins_below $clock_net] {get_property $pin arrival_max_rise}]
+puts [format "Clock tree: %d clock gates with %d copies, %d matching buffers, %d taps, %d sub-regions, %d regions, %d pads, %d cells, %d resized" \
+  $gate_count $copies $matches [llength $tap_buffers] [llength $subregions] [llength $regions] $pads \
+  [expr {[llength $tree_cells] + $gate_count + $copies}] $resized]
+puts [format "Clock tree: register arrivals %.3f to %.3f ns on the estimate" \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 
 # The register clock's tree is left to the tree builder.
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [list [[[$block findBTerm clk_reg] getNet] getName]]]]
