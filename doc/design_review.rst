@@ -236,3 +236,41 @@ The Status column says whether each covering test or run has been run.
      - the bench run reset_sweep, directed case with reg_req held through
        register resets of 0.05, 0.15, 0.3 and 1 ns and a clk_reg cycle
      - failed before the fix, passes after it
+   * - R15
+     - sdlclkp_4 reaches 150 ps of output slew at tt near 46 fF, so a gate
+       that drives a permutation entry's 36 flops (64 fF of clock pins) as
+       the leaf driver breaks the clock pin slew, and the ECO adds 15% on
+       met1.
+     - high
+     - Two local levels below a tap: the gate, or a matching buffer for free
+       registers, drives leaf buffers of its own registers only, and is
+       copied when its leaves would pass its group's limits.
+     - the clock check's clock pin slew at tt on both levels' routed layouts
+       (runs/tree-1.rst, trial 18); sign-off's clocks check not yet run on
+       the new tree
+     - 128 ps frozen and 147 ps on the ECO level, within 150 ps; the worst
+       were SRAM clock pins until each got a leaf of its own (trial 15:
+       158 ps on the ECO level)
+   * - R16
+     - With gates as leaf drivers of about 12 sinks, release 1.0's grouping
+       gives at least 2,019 gate instances, over a 2,000-cell limit before
+       any buffer.
+     - high
+     - Gates drive leaf buffers, so copies follow spread; the limit is 2,500
+       tree cells (buffers, inverters and gate copies), estimated at 1,350.
+     - the clock check's count of tree cells by kind at both levels; power
+       on the workload at both levels
+     - missed: 3,004 tree cells with 410 gate copies at both levels, since
+       gated registers spread (one permutation entry over 1,180 um); power
+       not yet run on the new tree
+   * - R17
+     - At 0.44 ns a stage, nine stages give 4.0 ns at the frozen level and
+       about 4.1 ns after the ECO.
+     - medium
+     - At most 8 stages on the longest path, about 3.5 ns frozen and 3.65 ns
+       after the ECO.
+     - the clock check's insertion delay, skew and stage count at ss on both
+       levels' routed layouts
+     - 7 to 8 stages met; insertion delay missed at 4.022 ns frozen and
+       4.192 ns after the ECO (stages of up to 0.6 ns), skew missed at 0.754
+       and 0.780 ns (runs/tree-1.rst)

@@ -79,10 +79,12 @@ Power
 The block's horizontal met5 straps run over the whole L and are its supply
 pins. They are 1.6 um wide, with VDD and VSS alternating 13.6 um apart, so
 each net has a strap every 27.2 um. The LEF view gives their positions. The
-met4 straps below them stand every 54.28 um. The SoC's met5 straps land on them, so the top's met5 grid must follow
-the block's strap positions in the LEF view. The block routes its signals on
-li1 to met4 and uses met5 only for these straps. The top therefore routes no
-signals across the block.
+met4 straps below them stand every 54.28 um.
+
+The SoC's met5 straps land on the block's straps, so the top's met5 grid must
+follow the block's strap positions in the LEF view. The block routes its
+signals on li1 to met4 and uses met5 only for these straps. The top
+therefore routes no signals across the block.
 
 The block is checked against a static IR drop of 3% per rail, measured from
 its met5 supply pins, with 4 mW in each of its fourteen SRAMs. The drop in the
@@ -138,6 +140,34 @@ that make built for route-5 (frozen) and eco-1 (ECO).
    * - ECO, ff_n40C_1v95
      - 1.895 to 2.189
      - 0.476 to 0.507
+
+The table is release 1.0's. Release 1.1 rebuilds clk_core's tree at both
+levels and is not signed off yet, and its views have not been written. The
+project's stage reports of its routed layouts (runs/tree-1.rst, trial 18,
+with the 5% derates and extracted wires) give these clk_core arrivals at
+the registers, the frozen level first and the ECO level second:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Frozen, min to max (mean), ns
+     - ECO, min to max (mean), ns
+   * - ss_100C_1v60
+     - 3.268 to 4.022 (3.631)
+     - 3.412 to 4.192 (3.801)
+   * - tt_025C_1v80
+     - 1.805 to 2.223 (2.008)
+     - 1.885 to 2.314 (2.100)
+   * - ff_n40C_1v95
+     - 1.184 to 1.471 (1.324)
+     - 1.232 to 1.525 (1.379)
+
+A top balanced to release 1.0 must be balanced again for release 1.1: its
+clk_core arrives about 2.1 ns earlier at ss, and the swing of the latest
+arrival from ss to ff falls from about 3.7 ns to about 2.6 ns. The FFT
+engine's tree and the
+register port's master move with it.
 
 Sign-off's own timing, with the 5% derates and extracted wires, gives
 clk_core 5.336 to 6.211 ns at ss on route-5. The port budgets count from the
@@ -211,6 +241,7 @@ Test
 Both levels have the same chains, since the ECO replaces flops in place. The
 project's scan shift simulation shifts a pattern through every chain of each
 level's netlist.
+
 - The chains are stitched after placement. The RTL ties scan_out low, so only
   netlists from placement on carry the chains.
 

@@ -544,34 +544,74 @@ Clocking
 Clock trees
 ~~~~~~~~~~~
 
-clk_core enters on the west edge in the middle band and runs along that band
-to a hub in the corridor. Chains of equal depth leave the hub for 24 taps,
-which share the registers of the bands, the corridor and the arm by weight.
-Below a tap each register sits behind an upper buffer, its clock gate or a
-small buffer, a middle buffer and a leaf buffer. The small buffer stands in
-for the gate's delay, so gated registers, free registers and the 28 SRAM
-clock pins arrive alike. A gate is copied until each copy clocks one compact
-group of registers. Taps near the hub get extra buffers until their mean
-arrival is within half a buffer of the latest tap. clk_reg has 153 registers
-in the south band and gets its tree from the tree builder.
+clk_core enters on the west edge in the middle band. Every path from the pin
+to a register or SRAM clock pin passes seven stages, or eight where a tap is
+padded:
 
-We hold the routed trees to these budgets at ss_100C_1v60, measured on the
-register clock pins. The skew budget is a tenth of each period. The insertion
-delay budgets leave the top room to balance the FFT engine and the register
-port's master against the block with a tree of about the same depth.
+- the root buffer at the pin, which drives the trunk east along the band
+- one trunk repeater, whose net is the spine. It runs on along the band to
+  the corridor, past the sink-weighted centre at (1,487, 1,137) um, so that
+  the farthest registers of the west column and of the arm lie about as far
+  from it (about 2,300 um)
+- a rib buffer on the spine for each of 8 regions, at the point of the spine
+  nearest the region, driving a node between the spine and the region
+- a branch buffer at that node for each sub-region
+- a tap buffer at the sub-region's centre for each tap
+- the clock gate, or a matching buffer for free registers and the SRAM clock
+  pins, at the centre of its group
+- the leaf buffers, placed beside their gate and each driving one cluster of
+  its registers
+
+A gate drives only the leaf buffers of its own registers, so it is copied
+when its registers spread beyond one group: at most six leaves, 700 um
+across, and no SRAM across the group. Gated registers spread widely. One
+permutation entry's 36 flops span about 1,180 um, so each entry takes two
+gates and four leaves. Groups are cut by estimated load (0.215 fF/um of wire
+and the Liberty pin capacitance), a leaf's to 90 fF within 350 um of its
+buffer, and a tap's to 150 fF. Each level is sized from clkbuf_4, 8 and 16
+(sdlclkp_2 and 4 for gates) toward the slowest delay of its level, within
+0.32 ns of slew at ss. Then, on the flow's estimate at ss, gates and leaves
+are resized toward their tap's mean, each early tap gets one pad buffer or
+delay cell and a tap buffer size that make up its lead, and all are resized
+toward the mean of all registers. clk_reg has 153 registers in the south
+band and gets its tree from the tree builder.
+
+We hold the routed trees to these budgets at ss_100C_1v60, on every register
+and SRAM clock pin, with parasitics extracted, at both levels.
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
-     - Insertion delay
-     - Skew (spread of arrivals)
-   * - clk_core
-     - at most 7.0 ns
-     - at most 0.94 ns
-   * - clk_reg
+   * - Budget
+     - clk_core
+     - clk_reg
+   * - insertion delay
+     - at most 4.0 ns
      - at most 3.0 ns
+   * - skew (spread of arrivals)
+     - at most 0.40 ns
      - at most 2.5 ns
+   * - tree cells (buffers, inverters, delay cells, gate copies)
+     - at most 2,500
+     -
+   * - stages on the longest path
+     - at most 8
+     -
+   * - slew on any net inside the tree
+     - at most 0.40 ns
+     -
+
+The clk_core budgets come from the depth. Release 1.0 took about 0.44 ns a
+stage at ss with the 5% derate, so 8 stages give about 3.5 ns, and the ECO
+made release 1.0's tree about 3% later, which leaves 4.0 ns with room at
+both levels. The skew budget holds the difference between a gate and its
+matching buffer (about 0.06 ns at ss) with the rest of the tree. Slew inside
+the tree is held to 0.40 ns so that no stage's delay rests on a slow edge,
+and the cell budget is a third of release 1.0's 7,643 buffers and gate
+copies (the 288 gates of the RTL are not counted). The clock pin slew at the
+typical corner stays within sign-off's 150 ps. The clk_reg budgets are
+those of release 1.0: a tenth of its period for skew, and room for the top
+to balance the register port's master against it.
 
 The two clocks meet only in the CTRL rounds, the coefficient access
 handshake, the status bits and the synchronized resets. Requests,

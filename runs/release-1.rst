@@ -1,7 +1,7 @@
 Release 1.0: both levels from a clean checkout
 ==============================================
 
-Release 1.0 is commit e294cde, tagged v1.0. It holds the RTL of route-5
+Release 1.0 is commit e294cde. It holds the RTL of route-5
 (frozen at 09b41b9), the frozen flow, the ECO of eco-1, and runs/signoff.csv
 with both levels' figures.
 

@@ -114,7 +114,7 @@ macros over the L-shaped core.
      - 1,137,257 / 1,163,226
      - 55.1% / 55.4%
    * - release-1 (both levels)
-     - as signoff-1, at e294cde (v1.0)
+     - as signoff-1, at e294cde
      - ``signoff run --release`` on each level, on the build of signoff-1
      - +0.881 / +0.852
      - 0
@@ -123,6 +123,16 @@ macros over the L-shaped core.
      - 0
      - 1,137,257 / 1,163,226
      - 55.1% / 55.4%
+   * - tree-1, trial 18 (both levels)
+     - 7a2b7b3, frozen at 09b41b9; release 1.1 clk_core tree
+     - routed, GDS, ECO on it; project checks, no sign-off run
+     - +0.562 / +0.982
+     - 0
+     - +0.076 / +0.065
+     - 83 tracks left by global route, closed by detailed route
+     - 0 (router)
+     - 1,004,302 / 1,028,326
+     - 53.2% / 53.5%
 
 Records:
 
@@ -142,6 +152,10 @@ Records:
   whole sign-off run
 - release-1.rst, the clean-checkout sign-off of both levels (signoff-1) and
   the release runs of release 1.0
+- tree-0.rst, where release 1.0's clk_core tree spends its delay, cells and
+  power, the figures that release 1.1 starts from
+- tree-1.rst, the trials of release 1.1's clk_core tree, each kept or
+  rejected, and the figures of the committed one at both levels
 
 The picture of route-5, drawn from its GDS, is in images/. Short report excerpts stand in the
 records themselves.
