@@ -18,7 +18,7 @@ COMMON_SETTINGS = flow/config.mk $(SRAM_LEF)
 FLOORPLAN_SETTINGS = $(COMMON_SETTINGS) flow/floorplan.mk flow/geometry.tcl
 PLACE_SETTINGS = $(COMMON_SETTINGS) flow/place.mk flow/tie_padding.tcl
 CTS_SETTINGS = $(COMMON_SETTINGS) $(FLOW_SDC_FILES) flow/cts.mk flow/pre_cts.tcl flow/tie_padding.tcl \
-  flow/clock_tree.tcl flow/fanout_trees.tcl flow/geometry.tcl flow/cts.tcl
+  flow/clock_tree.tcl flow/clock_balance.tcl flow/fanout_trees.tcl flow/geometry.tcl flow/cts.tcl
 ROUTE_SETTINGS = $(COMMON_SETTINGS) flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl \
   flow/post_detail_route.tcl flow/tie_padding.tcl tools/routed_repair.tcl
 

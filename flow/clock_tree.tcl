@@ -374,7 +374,7 @@ proc output_of {inst} { [$inst findITerm X] getNet }
 # the leaves carry the wire. A leaf's cluster is halved until its load keeps
 # the clock pin slew, and a group until it needs at most six leaves.
 set leaf_limit 90.0    ;# fF on a leaf buffer, at most
-set leaf_reach 350.0   ;# um from a leaf buffer to its farthest clock pin, at most
+set leaf_reach 300.0   ;# um from a leaf buffer to its farthest clock pin, at most
 set group_leaves 6
 set local_span 700.0   ;# um across a group's clock pins, at most
 
@@ -503,6 +503,10 @@ set target 0.0
 foreach local $locals {
   set target [expr {max($target, [table_value $delay_table sdlclkp_4 [lindex $local 3]])}]
 }
+set leaf_loads [dict create]
+foreach entry $sized_leaves {
+  dict set leaf_loads [lindex $entry 0] [lindex $entry 1]
+}
 set local_items {}
 foreach local $locals {
   lassign $local x y cell load kind
@@ -517,9 +521,27 @@ foreach local $locals {
     set input [$cell findITerm A]
     lappend sized_locals [list $cell $load {clkbuf_2 clkbuf_4 clkbuf_8} $tree_slew]
   }
-  lappend local_items [list $x $y $input [input_cap $size]]
+  set delay [table_value $delay_table $size $load]
+  set leaf_delays {}
+  foreach iterm [[expr {$kind eq "gate" ? [[$cell findITerm GCLK] getNet] : [output_of $cell]}] getITerms] {
+    set leaf [$iterm getInst]
+    if {[$iterm isInputSignal] && [dict exists $leaf_loads $leaf]} {
+      lappend leaf_delays [table_value $delay_table [string map {sky130_fd_sc_hd__ ""} [[$leaf getMaster] getName]] \
+        [dict get $leaf_loads $leaf]]
+    }
+  }
+  set delay [expr {$delay + [tcl::mathop::+ 0.0 {*}$leaf_delays] / max(1, [llength $leaf_delays])}]
+  lappend local_items [list $x $y $input [input_cap $size] $delay]
 }
 puts [format "Clock tree: gates and matching buffers aimed at %.3f ns" $target]
+
+# Taps are formed within three classes of the gates' and matching buffers'
+# delay with their leaves, so that the registers below a tap arrive alike and
+# the tap's pad can make up the rest.
+set local_items [lsort -real -index 4 $local_items]
+set class_size [expr {int(ceil([llength $local_items] / 3.0))}]
+set classes [list [lrange $local_items 0 [expr {$class_size - 1}]] \
+  [lrange $local_items $class_size [expr {2 * $class_size - 1}]] [lrange $local_items [expr {2 * $class_size}] end]]
 
 # TAPS AND REGIONS
 
@@ -529,14 +551,17 @@ puts [format "Clock tree: gates and matching buffers aimed at %.3f ns" $target]
 # region's sub-regions.
 set tap_limit 150.0        ;# fF of a tap's gates and their wire, at most
 set tap_span 400.0
-set subregion_taps 6
+set subregion_taps 8
 set subregion_span 700.0
-set region_subregions 8
+set region_subregions 12
 set region_span 2600.0
 
-set taps [lmap group [split_load $local_items $tap_limit $tap_span] {
-  list {*}[clear_of_macros {*}[centre_of $group]] $group
-}]
+set taps {}
+foreach class $classes {
+  foreach group [split_load $class $tap_limit $tap_span] {
+    lappend taps [list {*}[clear_of_macros {*}[centre_of $group]] $group]
+  }
+}
 set subregions [lmap group [split_groups $taps $subregion_taps $subregion_span] {
   list {*}[clear_of_macros {*}[centre_of $group]] $group
 }]
@@ -637,180 +662,6 @@ foreach level {rib branch} {
   puts [format "Clock tree: %s buffers aimed at %.3f ns" $level $target]
 }
 
-# BALANCE
-
-# Each tap that arrives early at its registers, on the estimate at the slow
-# corner, gets the one pad buffer ahead of its tap buffer whose delay at a
-# light load comes nearest to its lead. Then the gates, the matching buffers
-# and the leaf buffers are resized, within their slew limits, toward the mean
-# arrival of all registers.
-proc driven_net {inst} {
-  foreach pin {X GCLK} {
-    set iterm [$inst findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
-  }
-  return NULL
-}
-
-proc clock_pins_below {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} { continue }
-    set inst [$iterm getInst]
-    set output [driven_net $inst]
-    if {$output ne "NULL"} {
-      lappend pins {*}[clock_pins_below $output]
-    } else {
-      lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    }
-  }
-  return $pins
-}
-
-proc mean_arrival {pins} {
-  set sum 0.0
-  set count 0
-  foreach pin $pins {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || $arrival eq "INF"} { continue }
-    set sum [expr {$sum + $arrival}]
-    incr count
-  }
-  expr {$count ? $sum / $count : 0.0}
-}
-
-# Resizes each cell, within its slew limit, so that the mean arrival at the
-# registers below it moves toward the target.
-proc resize_toward {entry target} {
-  lassign $entry inst load candidates slew
-  set current [string map {sky130_fd_sc_hd__ ""} [[$inst getMaster] getName]]
-  set mean [mean_arrival [clock_pins_below [driven_net $inst]]]
-  set wanted [expr {[table_value $::delay_table $current $load] + $target - $mean}]
-  set size [matched_cell $candidates $load $wanted $slew]
-  if {$size eq $current} { return 0 }
-  $inst swapMaster [master $size]
-  return 1
-}
-
-proc loads_of {inst} {
-  set loads {}
-  foreach iterm [[driven_net $inst] getITerms] {
-    if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
-  }
-  return $loads
-}
-
-set_propagated_clock [all_clocks]
-set sized [dict create]
-foreach entry [concat $sized_locals $sized_leaves] {
-  dict set sized [lindex $entry 0] $entry
-}
-set resized 0
-
-# Gates, matching buffers and leaves first, toward their own tap's mean.
-foreach round {1 2 3} {
-  estimate_parasitics -placement
-  foreach tap $tap_buffers {
-    set target [mean_arrival [clock_pins_below [output_of $tap]]]
-    foreach local [loads_of $tap] {
-      if {[dict exists $sized $local]} { incr resized [resize_toward [dict get $sized $local] $target] }
-    }
-  }
-  estimate_parasitics -placement
-  foreach tap $tap_buffers {
-    set target [mean_arrival [clock_pins_below [output_of $tap]]]
-    foreach local [loads_of $tap] {
-      foreach leaf [loads_of $local] {
-        if {[dict exists $sized $leaf]} { incr resized [resize_toward [dict get $sized $leaf] $target] }
-      }
-    }
-  }
-}
-
-# Then each tap that arrives early gets one pad buffer ahead of it and a tap
-# buffer size, whose delays together come nearest to its lead. Three rounds,
-# each on a new estimate, correct what the table delays miss.
-set pad_delays {none 0.0 clkbuf_2 0.30 clkbuf_4 0.34 clkdlybuf4s18_2 0.45 clkdlybuf4s25_2 0.61 clkdlybuf4s50_2 1.00}
-set pad_of [dict create]
-foreach round {1 2 3} {
-  estimate_parasitics -placement
-  set means [lmap tap $tap_buffers {mean_arrival [clock_pins_below [output_of $tap]]}]
-  puts [format "Clock tree: round %d, tap means %.3f to %.3f ns" $round \
-    [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
-  if {$round == 1} {
-    set latest [tcl::mathfunc::max {*}$means]
-  }
-  foreach entry $sized_taps mean $means {
-    lassign $entry tap load candidates slew
-    set lead [expr {$latest - $mean}]
-    set pad [expr {[dict exists $pad_of $tap] ? [dict get $pad_of $tap] : "NULL"}]
-    set pad_now [expr {$pad eq "NULL" ? "none" : [string map {sky130_fd_sc_hd__ ""} [[$pad getMaster] getName]]}]
-    set size_now [string map {sky130_fd_sc_hd__ ""} [[$tap getMaster] getName]]
-    set now [expr {[dict get $pad_delays $pad_now] + [table_value $delay_table $size_now $load]}]
-    set best [list $pad_now $size_now]
-    set best_error [expr {abs($lead)}]
-    foreach {pad_cell delay} $pad_delays {
-      if {$pad_cell eq "none" && $pad ne "NULL"} { continue }
-      foreach size $candidates {
-        if {[table_value $slew_table $size $load] > $slew} { continue }
-        set error [expr {abs($lead - $delay - [table_value $delay_table $size $load] + $now)}]
-        if {$error < $best_error - 0.05} {
-          set best [list $pad_cell $size]
-          set best_error $error
-        }
-      }
-    }
-    lassign $best pad_cell size
-    if {$size ne $size_now} {
-      $tap swapMaster [master $size]
-      incr resized
-    }
-    if {$pad_cell eq $pad_now} { continue }
-    if {$pad ne "NULL"} {
-      $pad swapMaster [master $pad_cell]
-      continue
-    }
-    set input [$tap findITerm A]
-    set net [$input getNet]
-    lassign [$tap getLocation] x y
-    $input disconnect
-    set pad [add_buffer "[$tap getName]_pad" $pad_cell $net [um $x] [um $y]]
-    $input connect [output_of $pad]
-    dict set pad_of $tap $pad
-  }
-}
-set pads [dict size $pad_of]
-
-# Last, every sized cell toward the mean of all registers.
-foreach round {1 2} {
-  estimate_parasitics -placement
-  set target [mean_arrival [clock_pins_below $clock_net]]
-  foreach entry [concat $sized_taps $sized_locals] {
-    incr resized [resize_toward $entry $target]
-  }
-  estimate_parasitics -placement
-  foreach entry $sized_leaves {
-    incr resized [resize_toward $entry $target]
-  }
-}
-
-estimate_parasitics -placement
-set arrivals [lmap pin [clock_pins_below $clock_net] {get_property $pin arrival_max_rise}]
-puts [format "Clock tree: %d clock gates with %d copies, %d matching buffers, %d taps, %d sub-regions, %d regions, %d pads, %d cells, %d resized" \
-  $gate_count $copies $matches [llength $tap_buffers] [llength $subregions] [llength $regions] $pads \
-  [expr {[llength $tree_cells] + $gate_count + $copies}] $resized]
-puts [format "Clock tree: register arrivals %.3f to %.3f ns on the estimate" \
-  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
-
-# The register clock's tree is left to the tree builder.
-set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [list [[[$block findBTerm clk_reg] getNet] getName]]]]
-
-# Every cell and net of the tree is closed to repair. The new cells are
-# legalized before the tree builder runs.
-foreach inst $tree_cells {
-  $inst setDoNotTouch 1
-}
-foreach net $tree_nets {
-  $net setDoNotTouch 1
-}
+# The new cells are legalized here, so that the balancing, after the fanout
+# trees are built, sees their final places.
 detailed_placement
