@@ -245,12 +245,12 @@ The Status column says whether each covering test or run has been run.
      - Two local levels below a tap: the gate, or a matching buffer for free
        registers, drives leaf buffers of its own registers only, and is
        copied when its leaves would pass its group's limits.
-     - the clock check's clock pin slew at tt on both levels' routed layouts
-       (runs/tree-1.rst, trial 18); sign-off's clocks check not yet run on
-       the new tree
-     - 128 ps frozen and 147 ps on the ECO level, within 150 ps; the worst
+     - the clock pin slew at tt on both levels' routed layouts
+       (runs/tree-1.rst, trial 31) and sign-off's clocks check
+     - 121 ps frozen and 134 ps on the ECO level, within 150 ps; the worst
        were SRAM clock pins until each got a leaf of its own (trial 15:
-       158 ps on the ECO level)
+       158 ps on the ECO level), then the permutation entries' long leaves
+       until a leaf reached at most 300 um (trial 27: 152 ps)
    * - R16
      - With gates as leaf drivers of about 12 sinks, release 1.0's grouping
        gives at least 2,019 gate instances, over a 2,000-cell limit before
@@ -260,9 +260,8 @@ The Status column says whether each covering test or run has been run.
        tree cells (buffers, inverters and gate copies), estimated at 1,350.
      - the clock check's count of tree cells by kind at both levels; power
        on the workload at both levels
-     - missed: 3,004 tree cells with 410 gate copies at both levels, since
-       gated registers spread (one permutation entry over 1,180 um); power
-       not yet run on the new tree
+     - missed: 3,432 tree cells with 578 gate copies at both levels, since
+       gated registers spread (one permutation entry over 1,180 um)
    * - R17
      - At 0.44 ns a stage, nine stages give 4.0 ns at the frozen level and
        about 4.1 ns after the ECO.
@@ -271,6 +270,6 @@ The Status column says whether each covering test or run has been run.
        after the ECO.
      - the clock check's insertion delay, skew and stage count at ss on both
        levels' routed layouts
-     - 7 to 8 stages met; insertion delay missed at 4.022 ns frozen and
-       4.192 ns after the ECO (stages of up to 0.6 ns), skew missed at 0.754
-       and 0.780 ns (runs/tree-1.rst)
+     - 7 to 8 stages met; insertion delay 3.917 ns frozen, missed at 4.123
+       ns after the ECO (stages of up to 0.6 ns); skew missed at 0.569 and
+       0.638 ns (runs/tree-1.rst)

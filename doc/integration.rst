@@ -142,10 +142,10 @@ that make built for route-5 (frozen) and eco-1 (ECO).
      - 0.476 to 0.507
 
 The table is release 1.0's. Release 1.1 rebuilds clk_core's tree at both
-levels and is not signed off yet, and its views have not been written. The
-project's stage reports of its routed layouts (runs/tree-1.rst, trial 18,
+levels, and its views are written by the release's ``make signoff``. The
+project's stage reports of its routed layouts (runs/tree-1.rst, trial 31,
 with the 5% derates and extracted wires) give these clk_core arrivals at
-the registers, the frozen level first and the ECO level second:
+the registers:
 
 .. list-table::
    :header-rows: 1
@@ -154,20 +154,19 @@ the registers, the frozen level first and the ECO level second:
      - Frozen, min to max (mean), ns
      - ECO, min to max (mean), ns
    * - ss_100C_1v60
-     - 3.268 to 4.022 (3.631)
-     - 3.412 to 4.192 (3.801)
+     - 3.348 to 3.917 (3.645)
+     - 3.485 to 4.123 (3.806)
    * - tt_025C_1v80
-     - 1.805 to 2.223 (2.008)
-     - 1.885 to 2.314 (2.100)
+     - 1.854 to 2.156 (2.017)
+     - 1.915 to 2.256 (2.103)
    * - ff_n40C_1v95
-     - 1.184 to 1.471 (1.324)
-     - 1.232 to 1.525 (1.379)
+     - 1.218 to 1.412 (1.325)
+     - 1.253 to 1.468 (1.376)
 
 A top balanced to release 1.0 must be balanced again for release 1.1: its
 clk_core arrives about 2.1 ns earlier at ss, and the swing of the latest
 arrival from ss to ff falls from about 3.7 ns to about 2.6 ns. The FFT
-engine's tree and the
-register port's master move with it.
+engine's tree and the register port's master move with it.
 
 Sign-off's own timing, with the 5% derates and extracted wires, gives
 clk_core 5.336 to 6.211 ns at ss on route-5. The port budgets count from the

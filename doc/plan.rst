@@ -564,17 +564,21 @@ padded:
 
 A gate drives only the leaf buffers of its own registers, so it is copied
 when its registers spread beyond one group: at most six leaves, 700 um
-across, and no SRAM across the group. Gated registers spread widely. One
-permutation entry's 36 flops span about 1,180 um, so each entry takes two
-gates and four leaves. Groups are cut by estimated load (0.215 fF/um of wire
-and the Liberty pin capacitance), a leaf's to 90 fF within 350 um of its
-buffer, and a tap's to 150 fF. Each level is sized from clkbuf_4, 8 and 16
-(sdlclkp_2 and 4 for gates) toward the slowest delay of its level, within
-0.32 ns of slew at ss. Then, on the flow's estimate at ss, gates and leaves
-are resized toward their tap's mean, each early tap gets one pad buffer or
-delay cell and a tap buffer size that make up its lead, and all are resized
-toward the mean of all registers. clk_reg has 153 registers in the south
-band and gets its tree from the tree builder.
+across, no leaf farther than 300 um from its pins, and no SRAM across the
+group. Gated registers spread widely. One permutation entry's 36 flops span
+about 1,180 um, so each entry takes several gates. Each SRAM clock pin gets a
+matching buffer and a leaf of its own, since it lies on the macro's edge
+away from the registers. Groups are cut by estimated load (0.215 fF/um of
+wire and the Liberty pin capacitance), a leaf's to 90 fF and a tap's to 150
+fF, and the taps are formed within three classes of their gates' expected
+delay with their leaves, so that a tap's registers arrive alike. The ribs
+and branches are sized from clkbuf_4, 8 and 16 toward the slowest delay of
+their level, the gates from sdlclkp_2 and 4, within 0.32 ns of slew at ss.
+Once the new cells are legalized, on the flow's estimate at ss, the gates
+and leaves are resized toward their tap's mean, each early tap gets one pad
+buffer or delay cell and a tap buffer size that make up its lead, and all
+are resized toward the mean of all registers. clk_reg has 153 registers in
+the south band and gets its tree from the tree builder.
 
 We hold the routed trees to these budgets at ss_100C_1v60, on every register
 and SRAM clock pin, with parasitics extracted, at both levels.

@@ -123,16 +123,17 @@ macros over the L-shaped core.
      - 0
      - 1,137,257 / 1,163,226
      - 55.1% / 55.4%
-   * - tree-1, trial 18 (both levels)
+   * - tree-1, trial 31 (both levels)
      - 7a2b7b3, frozen at 09b41b9; release 1.1 clk_core tree
-     - routed, GDS, ECO on it; project checks, no sign-off run
-     - +0.562 / +0.982
+     - routed, GDS, ECO on it; project checks, sign-off's slack and clocks
+       checks on the ECO level
+     - +1.265 / +0.851
      - 0
-     - +0.076 / +0.065
-     - 83 tracks left by global route, closed by detailed route
+     - +0.014 / +0.011
+     - 76 tracks left by global route, closed by detailed route
      - 0 (router)
-     - 1,004,302 / 1,028,326
-     - 53.2% / 53.5%
+     - 1,011,993 / 1,037,296
+     - 53.3% / 53.6%
 
 Records:
 

@@ -81,12 +81,52 @@ Trials
      - 3.268 to 4.022 routed
      - 3,004
      - 0.128 ns routed, 0.147 ns on the ECO level
+     - sign-off's clocks check passed on the ECO level (16 of 16 items,
+       ``signoff run --only clocks``)
+   * - 19, 20
+     - leaves at their clusters' centres where these lie near the gate
+     - 3.256 to 3.991 (estimate)
+     - 4,834, then 3,002 when the cheaper layout is taken per group
+     - 0.181 ns (estimate)
+     - no gain: gated registers are too sparse for compact clusters
+   * - 22 to 24
+     - the balancing moved after the legalization of the new cells, and one
+       round of tap pads
+     - 3.147 to 3.752 (estimate)
+     - 3,014
+     - 0.181 ns (estimate)
+     - the estimate now matches the stage report after the tree; a second
+       round of pads overshot
+   * - 26, 27
+     - taps formed within three classes of their gates' expected delay
+     - 3.324 to 3.855 routed
+     - 3,203
+     - 0.130 ns routed, 0.152 ns on the ECO level
+     - skew 0.531 ns; over sign-off's 150 ps on the ECO level, on the
+       permutation entries' long leaves
+   * - 28
+     - leaves of 80 fF
+     - 4.036 routed (skew 0.706)
+     - 3,827
+     - 0.143 ns routed
+     - worse: gates drove six leaves each, 0.49 ns on a gate's net
+   * - 29, 31
+     - leaves within 300 um of their buffer
+     - see below
+     - see below
+     - see below
      - the flow as committed
+   * - 30
+     - twice the width and spacing on the nets from the root to the taps
+     - 4.231 routed (skew 0.682)
+     - 3,430
+     - 0.127 ns routed
+     - worse: the wider wires added capacitance, 0.514 ns on a rib net
 
 Result
 ------
 
-Figures of trial 18 from the project's stage reports and clock check on
+Figures of trial 31 (trial 29 built again) from the project's stage reports and clock check on
 the routed layouts, extracted with the kit's rules (the ECO level with the
 updated kit), against release 1.0 (tree-0).
 
@@ -96,24 +136,24 @@ updated kit), against release 1.0 (tree-0).
    * - Figure (clk_core, ss unless stated)
      - Budget
      - Release 1.0 frozen / ECO
-     - Trial 18 frozen
-     - Trial 18 ECO
+     - Trial 31 frozen
+     - Trial 31 ECO
    * - insertion delay
      - 4.0 ns
      - 6.211 / 6.396 ns
-     - 4.022 ns, missed
-     - 4.192 ns, missed
+     - 3.917 ns
+     - 4.123 ns, missed
    * - skew
      - 0.40 ns
      - 0.875 / 0.876 ns
-     - 0.754 ns, missed
-     - 0.780 ns, missed
+     - 0.569 ns, missed
+     - 0.638 ns, missed
    * - tree cells without the 288 gates
      - 2,500
      - 7,649
-     - 3,004, missed: 2,475 buffers (1,829 clkbuf_16, 275 clkbuf_8, 308
-       clkbuf_4, 63 clkbuf_2), 119 delay cells, 410 gate copies
-     - 3,004, missed
+     - 3,432, missed: 2,726 buffers (1,817 clkbuf_16, 310 clkbuf_8, 435
+       clkbuf_4, 164 clkbuf_2), 128 delay cells, 578 gate copies
+     - 3,432, missed
    * - stages on a path
      - 8
      - 13 to 18
@@ -122,52 +162,67 @@ updated kit), against release 1.0 (tree-0).
    * - worst slew on a tree net
      - 0.40 ns
      - 0.933 / 0.971 ns
-     - 0.442 ns at clock_branch_7_6_out, missed
-     - 0.471 ns, missed
+     - 0.444 ns at clock_tap_7_4_0_out, missed
+     - 0.470 ns, missed
    * - largest clock pin slew at tt
      - 150 ps (sign-off)
      - 90 / 93 ps
-     - 128 ps
-     - 147 ps
+     - 121 ps
+     - 134 ps
    * - setup WNS, func
      - 0
      - +0.880 ns
-     - +0.562 ns
-     - +0.982 ns
+     - +1.265 ns
+     - +0.851 ns
    * - hold WNS, func, ss / tt / ff
      - 0
      - +0.478 / +0.181 / +0.093 ns (route-5 stage report)
-     - +0.300 / +0.146 / +0.076 ns
-     - +0.275 / +0.118 / +0.065 ns
+     - +0.445 / +0.127 / +0.014 ns
+     - +0.454 / +0.117 / +0.011 ns
    * - utilization of the L-shaped core
      - 52% to 58%
      - 55.1% / 55.4%
-     - 53.2%
-     - 53.5%
+     - 53.3%
+     - 53.6%
 
-Cell area fell from 1,137,257 um2 (route-5) to 1,004,302 um2, so the
-routed utilization fell from 55.1% to 53.2%, inside the floorplan check's
+Cell area fell from 1,137,257 um2 (route-5) to 1,011,993 um2, so the
+routed utilization fell from 55.1% to 53.3%, inside the floorplan check's
 band. The outline stays as fixed at 55% because the top is built around it,
-and no cell was added to hold the old figure. Global route left 83 tracks
+and no cell was added to hold the old figure. Global route left 76 tracks
 of overflow (140 on route-5), closed by detailed routing with no
-violation. The kit-update ECO ran unchanged on the new database: 19,201
-banned instances replaced, 1,121 fixed registers placed again, 6,679 cells
-moved and 39,043 nets routed again. Setup at ss was 0.56 ns on the frozen
-level against 0.88 ns on route-5. The path was not read in this round.
+violation. The kit-update ECO ran unchanged on the new database: 19,394
+banned instances replaced, 1,121 fixed registers placed again, 6,858 cells
+moved and 39,471 nets routed again.
+
+The scan ports and the hold repair
+----------------------------------
+
+In release 1.0 the worst functional setup path at ss ran from scan_in[3]
+into the first flop of chain 3 through 1.8 ns of hold cells, because the
+6 ns tree stood against the scan ports' 0 ns minimum input delay. The flow's
+hold repair then inserted 1,245 buffers after the tree and 183 more on the
+routed wires. With the new tree it inserts 284 and 112. The worst setup path
+at ss is now inside the permutation buffer (u_permutation.pair[4] to
+read_a[31], +1.265 ns), and the scan inputs are the closest hold paths at
+ff: scan_in[10] into g_lane[2].u_lane.sum_q[7] at +0.014 ns frozen and
++0.011 ns on the ECO level.
 
 What limits it
 --------------
 
-- Skew. The sizing has little authority at light loads: a gate, matching
-  buffer or leaf with a small load cannot be slowed below about 0.30 to
-  0.35 ns by a smaller cell, while a loaded one takes 0.45 to 0.60 ns. The
-  pads at the taps level the taps' means (3.47 to 3.83 ns after two rounds
-  on the estimate), and the spread inside a tap (0.10 ns at the median, 0.30
-  ns at the 90th percentile) stays. Taps formed from locals of like delay,
-  or pads at the gate level, are the next step. Neither fitted in the cell
-  budget here.
+- Skew. On the estimate at ss the balanced tree spreads 0.40 ns (3.315 to
+  3.716 ns), and routed 0.569 ns. Read with the extracted parasitics of
+  trial 27, the spread inside a tap is small (a register lies within 0.07
+  ns of its tap's mean for 98% of them), and the taps' means spread 0.36
+  ns: the long nets above the taps route longer than placement estimates
+  them. A balancing pass on the routed wires, resizing tap buffers and pads
+  with the nets routed again, is the next step, and was not tried.
+- Insertion delay. Every level is sized toward its slowest cell and every
+  tap is padded up to the latest one, so the insertion delay is that of the
+  slowest chain (about 0.45 to 0.6 ns a stage). The ECO adds 5%, 4.123 ns
+  against 3.917 ns.
 - Cells. Gated registers are spread, so gates need copies and leaves carry
-  long, thin clusters: 410 copies, 1,500 to 1,600 leaves. A permutation
+  long, thin clusters: 578 copies and about 2,000 leaves in trial 31. A permutation
   entry alone takes two gates and four leaves. The plan's estimate of about
   100 copies and 800 leaves assumed compact gated groups.
 - Clock pin slew. Sign-off holds every clock pin to 150 ps at tt. The
