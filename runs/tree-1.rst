@@ -184,6 +184,11 @@ updated kit), against release 1.0 (tree-0).
      - 55.1% / 55.4%
      - 53.3%
      - 53.6%
+   * - power on the workload at tt (sign-off's power check)
+     - 270 mW (goal)
+     - 304.9 / 312.3 mW
+     - 269.36 mW, of it 49.15 mW of clock
+     - 276.79 mW, missed
 
 Cell area fell from 1,137,257 um2 (route-5) to 1,011,993 um2, so the
 routed utilization fell from 55.1% to 53.3%, inside the floorplan check's
@@ -225,6 +230,15 @@ What limits it
   long, thin clusters: 578 copies and about 2,000 leaves in trial 31. A permutation
   entry alone takes two gates and four leaves. The plan's estimate of about
   100 copies and 800 leaves assumed compact gated groups.
+- Power. Sign-off's per-instance table of the frozen level gives the tree
+  48.6 mW: 26.3 mW in the leaf buffers (23.6 mW in 1,661 clkbuf_16), 9.0
+  mW in the tap buffers, 5.2 mW above them, 4.0 mW in the gates, 2.6 mW in
+  the matching buffers and 1.7 mW in the pads. Release 1.0's tree took 83.6
+  mW. The ECO adds 7.4 mW, as it did in release 1.0, and leaves 6.8 mW
+  over the goal. Leaves of clkbuf_8 where the routed slew leaves room
+  (about 600 leaves at 70 ps or less at tt) would save a few mW; trial 32
+  (compact leaves sized to 0.20 ns on the table) raised the worst clock pin
+  slew to 136 ps frozen and was not kept.
 - Clock pin slew. Sign-off holds every clock pin to 150 ps at tt. The
   flow's estimate at ss reads about 15% below the routed figure, so the
   leaves are sized to 0.15 ns on the table, and that is what sets the leaf
