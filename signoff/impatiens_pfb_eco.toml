@@ -35,5 +35,6 @@ rcx = "$kit/rcx/rules.openrcx.sky130A.min.calibre"
 
 [frozen]
 start = "build/flow/final/impatiens_pfb.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the kit update is taken by ECO on the frozen routed layout, whose ports, pins and outline the top has built around"
+keep = ["ports", "pins", "pin_order", "outline", "logic"]
+layers = ["met5", "via4"]
+reason = "the kit update is taken by ECO on the frozen routed layout, whose ports, pins and outline the top has built around; the ECO only swaps and resizes cells, so the logic stays, and it leaves the met5 straps and their via4 to the SRAMs as they are"
