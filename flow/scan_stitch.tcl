@@ -186,6 +186,7 @@ proc stitch {flops chain} {
     set net [odb::dbNet_create $block "scan_in\[$chain\]"]
     $input connect $net
   }
+  set net [port_buffer $input $net "scan_in_${chain}_buffer" "scan_in_${chain}_buffered"]
   foreach name $flops {
     set inst [$block findInst $name]
     connect_open [$inst findITerm SCD] $net
@@ -212,12 +213,24 @@ proc stitch {flops chain} {
   # the placement region that the pin lies in.
   set old [$output getNet]
   $output disconnect
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] "scan_out_${chain}_buffer"]
-  [$buffer findITerm A] connect $net
-  set net [odb::dbNet_create $block "scan_out_${chain}_buffered"]
-  [$buffer findITerm X] connect $net
+  set net [port_buffer $output $net "scan_out_${chain}_buffer" "scan_out_${chain}_buffered"]
   $output connect $net
-  set pin [$output getBBox]
+  if {$old ne "NULL"} {
+    remove_dead_drivers $old
+  }
+}
+
+# A buffer at the port's pin, in the placement region that the pin lies in,
+# between the given net and a new one; returns the new net. The scan inputs
+# get one too, since sign-off wants a buffer at every port that switches, and
+# the hold repair need not put one there.
+proc port_buffer {port net name new_name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] $name]
+  [$buffer findITerm A] connect $net
+  set new [odb::dbNet_create $block $new_name]
+  [$buffer findITerm X] connect $new
+  set pin [$port getBBox]
   set core [$block getCoreArea]
   set x [expr {max([$core xMin], min([$core xMax] - [[$buffer getMaster] getWidth], ([$pin xMin] + [$pin xMax]) / 2))}]
   set y [expr {max([$core yMin], min([$core yMax] - [[$buffer getMaster] getHeight], ([$pin yMin] + [$pin yMax]) / 2))}]
@@ -230,9 +243,7 @@ proc stitch {flops chain} {
       }
     }
   }
-  if {$old ne "NULL"} {
-    remove_dead_drivers $old
-  }
+  return $new
 }
 
 proc drives_sram_address {net} {
