@@ -246,8 +246,8 @@ The Status column says whether each covering test or run has been run.
        registers, drives leaf buffers of its own registers only, and is
        copied when its leaves would pass its group's limits.
      - the clock pin slew at tt on both levels' routed layouts
-       (runs/tree-1.rst, trial 31) and sign-off's clocks check
-     - 121 ps frozen and 134 ps on the ECO level, within 150 ps; the worst
+       (runs/tree-1.rst, trial 33) and sign-off's clocks check
+     - 124 ps frozen and 133 ps on the ECO level, within 150 ps; the worst
        were SRAM clock pins until each got a leaf of its own (trial 15:
        158 ps on the ECO level), then the permutation entries' long leaves
        until a leaf reached at most 300 um (trial 27: 152 ps)
@@ -260,7 +260,7 @@ The Status column says whether each covering test or run has been run.
        tree cells (buffers, inverters and gate copies), estimated at 1,350.
      - the clock check's count of tree cells by kind at both levels; power
        on the workload at both levels
-     - missed: 3,432 tree cells with 578 gate copies at both levels, since
+     - missed: 3,441 tree cells with 578 gate copies at both levels, since
        gated registers spread (one permutation entry over 1,180 um)
    * - R17
      - At 0.44 ns a stage, nine stages give 4.0 ns at the frozen level and
@@ -270,6 +270,6 @@ The Status column says whether each covering test or run has been run.
        after the ECO.
      - the clock check's insertion delay, skew and stage count at ss on both
        levels' routed layouts
-     - 7 to 8 stages met; insertion delay 3.917 ns frozen, missed at 4.123
-       ns after the ECO (stages of up to 0.6 ns); skew missed at 0.569 and
-       0.638 ns (runs/tree-1.rst)
+     - 7 to 8 stages met; insertion delay 3.828 ns frozen, missed at 4.029
+       ns after the ECO (stages of up to 0.6 ns); skew missed at 0.517 and
+       0.597 ns (runs/tree-1.rst)

@@ -114,38 +114,52 @@ the block is synchronized. Both clocks enter on the west edge.
 The Liberty views carry each clock's insertion delay from the block's pin to
 its registers as min_clock_tree_path and max_clock_tree_path. The table gives
 the rising edge at an ideal input edge (input transition 0), from the views
-that make built for route-5 (frozen) and eco-1 (ECO).
+that ``make signoff`` built for release 1.1 (run signoff-2, the tree of
+runs/tree-1.rst, trial 33), with release 1.0's (route-5 and eco-1) beside
+them.
 
 .. list-table::
    :header-rows: 1
 
    * - Level and corner
-     - clk_core, min to max (ns)
-     - clk_reg, min to max (ns)
+     - clk_core, release 1.1 (ns)
+     - clk_core, release 1.0 (ns)
+     - clk_reg, release 1.1 (ns)
    * - frozen, ss_100C_1v60
+     - 3.081 to 3.573
      - 5.008 to 5.841
-     - 1.207 to 1.274
+     - 1.247 to 1.307
    * - frozen, tt_025C_1v80
+     - 1.700 to 1.975
      - 2.775 to 3.210
-     - 0.682 to 0.721
+     - 0.705 to 0.740
    * - frozen, ff_n40C_1v95
+     - 1.113 to 1.297
      - 1.835 to 2.128
-     - 0.465 to 0.493
+     - 0.481 to 0.505
    * - ECO, ss_100C_1v60
+     - 3.194 to 3.763
      - 5.181 to 6.015
-     - 1.237 to 1.311
+     - 1.279 to 1.344
    * - ECO, tt_025C_1v80
+     - 1.761 to 2.077
      - 2.867 to 3.302
-     - 0.697 to 0.741
+     - 0.722 to 0.761
    * - ECO, ff_n40C_1v95
+     - 1.150 to 1.355
      - 1.895 to 2.189
-     - 0.476 to 0.507
+     - 0.492 to 0.519
 
-The table is release 1.0's. Release 1.1 rebuilds clk_core's tree at both
-levels, and its views are written by the release's ``make signoff``. The
-project's stage reports of its routed layouts (runs/tree-1.rst, trial 31,
-with the 5% derates and extracted wires) give these clk_core arrivals at
-the registers:
+A top balanced to release 1.0 must be balanced again for release 1.1. Its
+clk_core arrives about 2.3 ns earlier at ss in the views, and the swing of
+the latest arrival from ss to ff falls from about 3.7 ns to about 2.3 ns. The
+FFT engine's tree and the register port's master move with it. The ECO
+level's tree is about 0.19 ns later at ss than the frozen one's, so the top
+integrates against the ECO level's views.
+
+The project's stage reports of the routed layouts of release 1.1, with the
+5% derates and extracted wires, give these clk_core arrivals at the
+registers:
 
 .. list-table::
    :header-rows: 1
@@ -154,22 +168,18 @@ the registers:
      - Frozen, min to max (mean), ns
      - ECO, min to max (mean), ns
    * - ss_100C_1v60
-     - 3.348 to 3.917 (3.645)
-     - 3.485 to 4.123 (3.806)
+     - 3.311 to 3.828 (3.588)
+     - 3.432 to 4.029 (3.747)
    * - tt_025C_1v80
-     - 1.854 to 2.156 (2.017)
-     - 1.915 to 2.256 (2.103)
+     - 1.826 to 2.114 (1.985)
+     - 1.890 to 2.222 (2.071)
    * - ff_n40C_1v95
-     - 1.218 to 1.412 (1.325)
-     - 1.253 to 1.468 (1.376)
-
-A top balanced to release 1.0 must be balanced again for release 1.1: its
-clk_core arrives about 2.1 ns earlier at ss, and the swing of the latest
-arrival from ss to ff falls from about 3.7 ns to about 2.6 ns. The FFT
-engine's tree and the register port's master move with it.
+     - 1.196 to 1.388 (1.306)
+     - 1.235 to 1.450 (1.356)
 
 Sign-off's own timing, with the 5% derates and extracted wires, gives
-clk_core 5.336 to 6.211 ns at ss on route-5. The port budgets count from the
+clk_core a mean arrival of 3.491 ns at ss on release 1.1's frozen level
+(signoff-2), against 5.603 ns on route-5. The port budgets count from the
 mean arrival at the block's port registers, so the top must balance against
 this delay:
 
@@ -178,10 +188,8 @@ this delay:
 - the register port's master, whose clk_reg must arrive with the block's
   clk_reg registers.
 
-The ECO's tree is 0.17 ns later at ss than the frozen one, because every
-flop and small clock buffer is one drive larger and the wires carry more
-capacitance. A top balanced to the frozen views must be balanced again to
-the ECO's.
+The ECO's tree is later than the frozen one, because every flop is one
+drive larger and the wires carry more capacitance.
 
 Resets
 ------

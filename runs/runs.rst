@@ -134,6 +134,29 @@ macros over the L-shaped core.
      - 0 (router)
      - 1,011,993 / 1,037,296
      - 53.3% / 53.6%
+   * - tree-1, trial 33 (both levels)
+     - as trial 31, with every scan input buffered at its pin
+     - routed, GDS, ECO on it; project checks, sign-off's power check on
+       the frozen level
+     - +1.052 / +0.738
+     - 0
+     - +0.082 / +0.071
+     - 93 tracks left by global route, closed by detailed route
+     - 0 (router)
+     - 1,012,159 / 1,037,774
+     - 53.3% / 53.6%
+   * - signoff-2 (both levels)
+     - 7a2b7b3, frozen at 09b41b9; flow of 1c79e41 (release 1.1)
+     - ``make signoff`` from a clean checkout: both levels to GDS, views,
+       CI checks and whole sign-off runs; SIGNOFF PASS frozen, SIGNOFF OPEN
+       ECO (power goal)
+     - +1.135 / +0.784
+     - 0
+     - +0.069 / +0.067
+     - as tree-1, trial 33
+     - 0
+     - 1,012,159 / 1,037,774
+     - 53.3% / 53.6%
 
 Records:
 
@@ -157,6 +180,8 @@ Records:
   power, the figures that release 1.1 starts from
 - tree-1.rst, the trials of release 1.1's clk_core tree, each kept or
   rejected, and the figures of the committed one at both levels
+- release-1.1.rst, the clean-checkout sign-off of release 1.1 (signoff-2),
+  its first failed attempt, and the timing exceptions
 
-The picture of route-5, drawn from its GDS, is in images/. Short report excerpts stand in the
+The pictures of release 1.1's two levels, drawn from their GDS, are in images/. Short report excerpts stand in the
 records themselves.

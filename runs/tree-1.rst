@@ -112,6 +112,14 @@ Trials
      - worse: gates drove six leaves each, 0.49 ns on a gate's net
    * - 29, 31
      - leaves within 300 um of their buffer
+     - 3.348 to 3.917 routed
+     - 3,432
+     - 0.121 ns routed, 0.134 ns on the ECO level
+     - sign-off's slack and clocks checks passed on the ECO level; the
+       clean-checkout sign-off then failed the frozen level's electrical
+       check on an unbuffered scan input (runs/release-1.1.rst)
+   * - 33
+     - trial 31 with a buffer at every scan input's pin
      - see below
      - see below
      - see below
@@ -126,7 +134,7 @@ Trials
 Result
 ------
 
-Figures of trial 31 (trial 29 built again) from the project's stage reports and clock check on
+Figures of trial 33 from the project's stage reports and clock check on
 the routed layouts, extracted with the kit's rules (the ECO level with the
 updated kit), against release 1.0 (tree-0).
 
@@ -136,24 +144,24 @@ updated kit), against release 1.0 (tree-0).
    * - Figure (clk_core, ss unless stated)
      - Budget
      - Release 1.0 frozen / ECO
-     - Trial 31 frozen
-     - Trial 31 ECO
+     - Trial 33 frozen
+     - Trial 33 ECO
    * - insertion delay
      - 4.0 ns
      - 6.211 / 6.396 ns
-     - 3.917 ns
-     - 4.123 ns, missed
+     - 3.828 ns
+     - 4.029 ns, missed
    * - skew
      - 0.40 ns
      - 0.875 / 0.876 ns
-     - 0.569 ns, missed
-     - 0.638 ns, missed
+     - 0.517 ns, missed
+     - 0.597 ns, missed
    * - tree cells without the 288 gates
      - 2,500
      - 7,649
-     - 3,432, missed: 2,726 buffers (1,817 clkbuf_16, 310 clkbuf_8, 435
-       clkbuf_4, 164 clkbuf_2), 128 delay cells, 578 gate copies
-     - 3,432, missed
+     - 3,441, missed: 2,767 buffers (1,813 clkbuf_16, 294 clkbuf_8, 455
+       clkbuf_4, 205 clkbuf_2), 96 delay cells, 578 gate copies
+     - 3,441, missed
    * - stages on a path
      - 8
      - 13 to 18
@@ -162,23 +170,23 @@ updated kit), against release 1.0 (tree-0).
    * - worst slew on a tree net
      - 0.40 ns
      - 0.933 / 0.971 ns
-     - 0.444 ns at clock_tap_7_4_0_out, missed
-     - 0.470 ns, missed
+     - 0.432 ns at clock_tap_1_9_0_out, missed
+     - 0.488 ns at clock_tap_4_3_0_out, missed
    * - largest clock pin slew at tt
      - 150 ps (sign-off)
      - 90 / 93 ps
-     - 121 ps
-     - 134 ps
+     - 124 ps
+     - 133 ps
    * - setup WNS, func
      - 0
      - +0.880 ns
-     - +1.265 ns
-     - +0.851 ns
+     - +1.052 ns
+     - +0.738 ns
    * - hold WNS, func, ss / tt / ff
      - 0
      - +0.478 / +0.181 / +0.093 ns (route-5 stage report)
-     - +0.445 / +0.127 / +0.014 ns
-     - +0.454 / +0.117 / +0.011 ns
+     - +0.411 / +0.156 / +0.082 ns
+     - +0.376 / +0.139 / +0.071 ns
    * - utilization of the L-shaped core
      - 52% to 58%
      - 55.1% / 55.4%
@@ -187,17 +195,17 @@ updated kit), against release 1.0 (tree-0).
    * - power on the workload at tt (sign-off's power check)
      - 270 mW (goal)
      - 304.9 / 312.3 mW
-     - 269.36 mW, of it 49.15 mW of clock
-     - 276.79 mW, missed
+     - 269.43 mW
+     - 277.06 mW (signoff-2), missed
 
-Cell area fell from 1,137,257 um2 (route-5) to 1,011,993 um2, so the
+Cell area fell from 1,137,257 um2 (route-5) to 1,012,159 um2, so the
 routed utilization fell from 55.1% to 53.3%, inside the floorplan check's
 band. The outline stays as fixed at 55% because the top is built around it,
-and no cell was added to hold the old figure. Global route left 76 tracks
+and no cell was added to hold the old figure. Global route left 93 tracks
 of overflow (140 on route-5), closed by detailed routing with no
-violation. The kit-update ECO ran unchanged on the new database: 19,394
-banned instances replaced, 1,121 fixed registers placed again, 6,858 cells
-moved and 39,471 nets routed again.
+violation. The kit-update ECO ran unchanged on the new database: 19,493
+banned instances replaced, 1,121 fixed registers placed again, 6,772 cells
+moved and 39,461 nets routed again.
 
 The scan ports and the hold repair
 ----------------------------------
@@ -206,18 +214,21 @@ In release 1.0 the worst functional setup path at ss ran from scan_in[3]
 into the first flop of chain 3 through 1.8 ns of hold cells, because the
 6 ns tree stood against the scan ports' 0 ns minimum input delay. The flow's
 hold repair then inserted 1,245 buffers after the tree and 183 more on the
-routed wires. With the new tree it inserts 284 and 112. The worst setup path
-at ss is now inside the permutation buffer (u_permutation.pair[4] to
-read_a[31], +1.265 ns), and the scan inputs are the closest hold paths at
-ff: scan_in[10] into g_lane[2].u_lane.sum_q[7] at +0.014 ns frozen and
-+0.011 ns on the ECO level.
+routed wires. With the new tree (trial 33) it inserts 339 and 103. The
+worst setup path at ss now runs from a coefficient bank's access word into
+the register block (g_coef[2].u_bank.access_word[8] to
+u_registers.access_read_data[8], +1.052 ns). In trial 31 the scan inputs
+were the closest hold paths at ff (scan_in[10] at +0.014 ns), and one of
+them, scan_in[12], had no hold cell and so no buffer at its pin. Trial 33
+buffers every scan input at its pin, and its closest hold path at ff lies
+in the permutation buffer's shift from entry 56 to entry 40 (+0.082 ns).
 
 What limits it
 --------------
 
 - Skew. On the estimate at ss the balanced tree spreads 0.40 ns (3.315 to
-  3.716 ns), and routed 0.569 ns. Read with the extracted parasitics of
-  trial 27, the spread inside a tap is small (a register lies within 0.07
+  3.716 ns), and routed 0.569 ns (trial 31; 0.517 ns in trial 33). Read
+  with the extracted parasitics of trial 27, the spread inside a tap is small (a register lies within 0.07
   ns of its tap's mean for 98% of them), and the taps' means spread 0.36
   ns: the long nets above the taps route longer than placement estimates
   them. A balancing pass on the routed wires, resizing tap buffers and pads
@@ -227,15 +238,16 @@ What limits it
   slowest chain (about 0.45 to 0.6 ns a stage). The ECO adds 5%, 4.123 ns
   against 3.917 ns.
 - Cells. Gated registers are spread, so gates need copies and leaves carry
-  long, thin clusters: 578 copies and about 2,000 leaves in trial 31. A permutation
+  long, thin clusters: 578 copies and about 2,000 leaves in trials 31 and
+  33. A permutation
   entry alone takes two gates and four leaves. The plan's estimate of about
   100 copies and 800 leaves assumed compact gated groups.
 - Power. Sign-off's per-instance table of the frozen level gives the tree
   48.6 mW: 26.3 mW in the leaf buffers (23.6 mW in 1,661 clkbuf_16), 9.0
   mW in the tap buffers, 5.2 mW above them, 4.0 mW in the gates, 2.6 mW in
   the matching buffers and 1.7 mW in the pads. Release 1.0's tree took 83.6
-  mW. The ECO adds 7.4 mW, as it did in release 1.0, and leaves 6.8 mW
-  over the goal. Leaves of clkbuf_8 where the routed slew leaves room
+  mW (trial 31). The ECO adds 7.4 mW, as it did in release 1.0, and left
+  trial 31 6.8 mW over the goal. Leaves of clkbuf_8 where the routed slew leaves room
   (about 600 leaves at 70 ps or less at tt) would save a few mW; trial 32
   (compact leaves sized to 0.20 ns on the table) raised the worst clock pin
   slew to 136 ps frozen and was not kept.

@@ -1,0 +1,82 @@
+Release 1.1: the shallow clk_core tree at both levels
+=====================================================
+
+Release 1.1 holds the RTL of route-5 (frozen at 09b41b9), the clk_core tree
+of runs/tree-1.rst (trial 33), the unchanged ECO script, and
+runs/signoff.csv with both levels' figures. Release 1.0, commit e294cde,
+stays buildable from its own commit.
+
+Sign-off from a clean checkout (signoff-2)
+------------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran in a fresh clone of
+commit 1c79e41 with an empty build folder, on a 15-core machine, and took
+88 minutes. It built the frozen level to GDS, its views and pin order,
+ran the frozen level's CI checks with their bad inputs and its whole sign-off
+run, then built the ECO level with its CI checks, GDS, views and pin order,
+compared both levels' pin order files with each other and with release
+1.0's hand-off view (and a copy with one pin moved by 2 um, which failed),
+and ran the ECO level's whole sign-off run::
+
+   SIGNOFF PASS impatiens_pfb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   pin order: the two levels' files are equal
+   PASS build/flow/views_eco/impatiens_pfb_pins_fft.txt: 142 pins as in handoff/pin_order/impatiens_pfb_pins_fft.txt
+   compare_pin_order rejected the moved pin, as it must
+   SIGNOFF OPEN impatiens_pfb_eco (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
+
+Sign-off's frozen check on the ECO level now keeps logic and the met5 and
+via4 layers as well as ports, pins, pin order and outline, and passed its 7
+items. Record was not applicable in both, because the run wrote the
+figures to runs/signoff.csv.
+
+A first clean-checkout run, on commit 08911c2, failed the frozen level's
+electrical check on one item: scan_in[12] met the first flop of chain 12
+with no buffer. With the shallower tree the hold repair no longer put hold
+cells on that input, and in release 1.0 those cells had stood in for the
+port's buffer. Commit 1c79e41 buffers every scan input at its pin (trial 33
+of runs/tree-1.rst), and this run passed the item.
+
+The ECO level's one open item is the power goal: 277.06 mW on the workload
+at tt against 270 mW (the frozen level reads 269.43 mW). signoff/pending
+lists it with its figure and cause. Its frozen check counted 221 cells
+added, 0 removed, 19,560 resized and 6,853 moved, and 37,614 nets rerouted.
+The clocks check gave a mean clk_core arrival of 3.491 ns at ss frozen and
+3.656 ns on the ECO level, spreads of 0.587 and 0.632 ns, port registers
+within 0.205 and 0.222 ns of their mean, and clock pin slews of 125 and 134
+ps at tt.
+
+Timing exceptions
+-----------------
+
+The constraints are those of release 1.0, and sign-off's exceptions check
+counted 10 exceptions covering 1,680 endpoints:
+
+- test_mode held at 0 by case analysis in the flow and in the functional
+  mode, and at 1 in scan shift, and scan_en held at 0 and 1 likewise, so that
+  each mode times the paths it uses
+- in the flow's constraints, no setup check from the test inputs, whose
+  shift is judged in the scan_shift mode at sign-off
+- the reset ports bounded by set_max_delay -ignore_clock_latency to one
+  period of the mode's faster clock, with no hold check, since they are
+  released through the block's synchronizers
+- the paths between clk_core and clk_reg bounded likewise in both
+  directions, with no hold check, since every one passes a synchronizer or
+  a held word behind a synchronized toggle
+
+There are no 'tool:' rows in signoff/pending.
+
+Release runs
+------------
+
+The release runs follow in this record once they have run on the commit
+that holds runs/signoff.csv of signoff-2. The ECO level is not run with
+``--release``: its power goal is open, and the release bars allow nothing
+open.
+
+What the runs leave out
+-----------------------
+
+Sign-off's notes on both levels: the SRAMs are black boxes in DRC and LVS,
+their paths and power rest on a typical view only and are estimates, the
+activity for power comes from a run without cell delays, and the IR drop is
+computed with ideal supplies at the met5 pins. Crosstalk was not analysed.
