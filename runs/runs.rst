@@ -183,5 +183,5 @@ Records:
 - release-1.1.rst, the clean-checkout sign-off of release 1.1 (signoff-2),
   its first failed attempt, and the timing exceptions
 
-The pictures of release 1.1's two levels, drawn from their GDS, are in images/. Short report excerpts stand in the
-records themselves.
+The pictures of release 1.1's two levels, drawn from their GDS, are in
+images/. Short report excerpts stand in the records themselves.
