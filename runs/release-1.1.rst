@@ -68,10 +68,17 @@ There are no 'tool:' rows in signoff/pending.
 Release runs
 ------------
 
-The release runs follow in this record once they have run on the commit
-that holds runs/signoff.csv of signoff-2. The ECO level is not run with
-``--release``: its power goal is open, and the release bars allow nothing
-open.
+In the same clone, moved on to commit f27d1a0 (which adds runs/signoff.csv
+of signoff-2 and documents only) with nothing rebuilt, ``signoff run
+signoff/impatiens_pfb.toml --release`` ran on the frozen level::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS impatiens_pfb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+It took 30 minutes. The ECO level was not run with ``--release``: its power
+goal is open, and the release bars allow nothing open. Release 1.1 is
+therefore commit f27d1a0 for the frozen level only; the ECO level's last
+release is release 1.0, commit e294cde.
 
 What the runs leave out
 -----------------------

@@ -157,6 +157,17 @@ macros over the L-shaped core.
      - 0
      - 1,012,159 / 1,037,774
      - 53.3% / 53.6%
+   * - release-1.1 (frozen level)
+     - as signoff-2, at f27d1a0
+     - ``signoff run --release`` on the frozen level, on the build of
+       signoff-2: SIGNOFF PASS
+     - +1.135
+     - 0
+     - +0.069
+     - as signoff-2
+     - 0
+     - 1,012,159
+     - 53.3%
 
 Records:
 
