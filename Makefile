@@ -19,7 +19,7 @@ FLOORPLAN_SETTINGS = $(COMMON_SETTINGS) flow/floorplan.mk flow/geometry.tcl
 PLACE_SETTINGS = $(COMMON_SETTINGS) flow/place.mk flow/tie_padding.tcl
 CTS_SETTINGS = $(COMMON_SETTINGS) $(FLOW_SDC_FILES) flow/cts.mk flow/pre_cts.tcl flow/tie_padding.tcl \
   flow/clock_tree.tcl flow/clock_balance.tcl flow/fanout_trees.tcl flow/geometry.tcl flow/cts.tcl
-ROUTE_SETTINGS = $(COMMON_SETTINGS) flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl \
+ROUTE_SETTINGS = $(COMMON_SETTINGS) flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl flow/leaf_sizing.tcl \
   flow/post_detail_route.tcl flow/tie_padding.tcl tools/routed_repair.tcl
 
 .PHONY: all synth floorplan place cts route final views views_eco pin_order pin_order_eco pin_order_compare pin_order_handoff pin_order_handoff_bad picture layout_picture layout_picture_eco check_floorplan check_floorplan_routed \

@@ -92,8 +92,9 @@ foreach round {1 2 3} {
 }
 
 # Then each tap that arrives early gets one pad buffer ahead of it and a tap
-# buffer size, whose delays together come nearest to its lead. A second
-# round, on a new estimate, corrects what the table delays miss.
+# buffer size, whose delays together come nearest to its lead. This runs
+# once: a second round on a new estimate overshot (runs/tree-1.rst, trials
+# 22 to 24).
 set pad_delays {none 0.0 clkbuf_2 0.30 clkbuf_4 0.34 clkdlybuf4s18_2 0.45 clkdlybuf4s25_2 0.61 clkdlybuf4s50_2 1.00}
 set pad_of [dict create]
 foreach round {1} {

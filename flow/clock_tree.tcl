@@ -535,20 +535,17 @@ foreach local $locals {
 }
 puts [format "Clock tree: gates and matching buffers aimed at %.3f ns" $target]
 
-# Taps are formed within three classes of the gates' and matching buffers'
-# delay with their leaves, so that the registers below a tap arrive alike and
-# the tap's pad can make up the rest.
-set local_items [lsort -real -index 4 $local_items]
-set class_size [expr {int(ceil([llength $local_items] / 3.0))}]
-set classes [list [lrange $local_items 0 [expr {$class_size - 1}]] \
-  [lrange $local_items $class_size [expr {2 * $class_size - 1}]] [lrange $local_items [expr {2 * $class_size}] end]]
-
 # TAPS AND REGIONS
 
-# Gates and matching buffers are grouped into taps, taps into sub-regions and
-# sub-regions into regions. A tap's buffer stands at the centre of its
-# sub-region, and each region's buffers at a node between the spine and the
-# region's sub-regions.
+# Gates and matching buffers are grouped into taps by place and load, taps
+# into sub-regions and sub-regions into regions. A tap's buffer stands at the
+# centre of its own gates and matching buffers, so that the branch net is
+# shared on the way to the taps and the tap nets stay short; the balancing
+# that follows pads the taps that arrive early. Each region's buffers stand
+# at a node between the spine and the region's sub-regions. (Release 1.1's
+# first tree formed taps within three classes of delay and put the tap
+# buffers at their sub-region's centre: its skew was lower, and the
+# workload's power about 4.5 mW higher, runs/tree-2.rst.)
 set tap_limit 150.0        ;# fF of a tap's gates and their wire, at most
 set tap_span 400.0
 set subregion_taps 8
@@ -556,11 +553,12 @@ set subregion_span 700.0
 set region_subregions 12
 set region_span 2600.0
 
+# In order of delay, so that where gates stand at one place, those of like
+# delay fall into one tap.
+set local_items [lsort -real -index 4 $local_items]
 set taps {}
-foreach class $classes {
-  foreach group [split_load $class $tap_limit $tap_span] {
-    lappend taps [list {*}[clear_of_macros {*}[centre_of $group]] $group]
-  }
+foreach group [split_load $local_items $tap_limit $tap_span] {
+  lappend taps [list {*}[clear_of_macros {*}[centre_of $group]] $group]
 }
 set subregions [lmap group [split_groups $taps $subregion_taps $subregion_span] {
   list {*}[clear_of_macros {*}[centre_of $group]] $group
@@ -628,13 +626,14 @@ foreach region $regions {
     set branch_loads {}
     set tap_index 0
     foreach tap $sub_taps {
+      lassign $tap tap_x tap_y
       set buffer [add_buffer clock_tap_${region_index}_${subregion_index}_$tap_index clkbuf_16 \
-        [output_of $branch] $sub_x $sub_y]
-      lappend branch_loads [list $sub_x $sub_y $buffer [input_cap clkbuf_16]]
+        [output_of $branch] $tap_x $tap_y]
+      lappend branch_loads [list $tap_x $tap_y $buffer [input_cap clkbuf_16]]
       foreach item [lindex $tap 2] {
         move_sink [lindex $item 2] [output_of $buffer]
       }
-      dict lappend levels tap [list $buffer [net_load $sub_x $sub_y [lindex $tap 2]]]
+      dict lappend levels tap [list $buffer [net_load $tap_x $tap_y [lindex $tap 2]]]
       lappend tap_buffers $buffer
       incr tap_index
     }

@@ -1,3 +1,11 @@
+# LEAF BUFFERS
+
+source [file join [file dirname [info script]] leaf_sizing.tcl]
+global_route -start_incremental
+size_leaves "global routes"
+global_route -end_incremental
+estimate_parasitics -global_routing
+
 # ANTENNAS
 
 # Diodes go in on the global routes with a 30% margin under the ratios, since
