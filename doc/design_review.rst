@@ -246,11 +246,14 @@ The Status column says whether each covering test or run has been run.
        registers, drives leaf buffers of its own registers only, and is
        copied when its leaves would pass its group's limits.
      - the clock pin slew at tt on both levels' routed layouts
-       (runs/tree-1.rst, trial 33) and sign-off's clocks check
-     - 124 ps frozen and 133 ps on the ECO level, within 150 ps; the worst
-       were SRAM clock pins until each got a leaf of its own (trial 15:
-       158 ps on the ECO level), then the permutation entries' long leaves
-       until a leaf reached at most 300 um (trial 27: 152 ps)
+       (runs/tree-1.rst, trial 33; runs/tree-2.rst, trial E13) and
+       sign-off's clocks check
+     - 127 ps frozen and 136 ps on the ECO level in trial E13, whose leaves
+       are sized on the routes to about 108 ps at tt, within 150 ps; in
+       trial 33 124 and 133 ps. The worst were SRAM clock pins until each
+       got a leaf of its own (trial 15: 158 ps on the ECO level), then the
+       permutation entries' long leaves until a leaf reached at most 300 um
+       (trial 27: 152 ps)
    * - R16
      - With gates as leaf drivers of about 12 sinks, release 1.0's grouping
        gives at least 2,019 gate instances, over a 2,000-cell limit before
@@ -260,8 +263,11 @@ The Status column says whether each covering test or run has been run.
        tree cells (buffers, inverters and gate copies), estimated at 1,350.
      - the clock check's count of tree cells by kind at both levels; power
        on the workload at both levels
-     - missed: 3,441 tree cells with 578 gate copies at both levels, since
-       gated registers spread (one permutation entry over 1,180 um)
+     - missed: 3,198 tree cells with 578 gate copies at both levels
+       (runs/tree-2.rst, trial E13; 3,441 in trial 33), since gated
+       registers spread (one permutation entry over 1,180 um); power on the
+       workload 261.93 mW frozen and 269.10 mW on the ECO level, within the
+       270 mW goal
    * - R17
      - At 0.44 ns a stage, nine stages give 4.0 ns at the frozen level and
        about 4.1 ns after the ECO.
@@ -270,6 +276,8 @@ The Status column says whether each covering test or run has been run.
        after the ECO.
      - the clock check's insertion delay, skew and stage count at ss on both
        levels' routed layouts
-     - 7 to 8 stages met; insertion delay 3.828 ns frozen, missed at 4.029
-       ns after the ECO (stages of up to 0.6 ns); skew missed at 0.517 and
-       0.597 ns (runs/tree-1.rst)
+     - 7 to 8 stages met; insertion delay 3.986 ns frozen, missed at 4.155
+       ns after the ECO (stages of up to 0.6 ns); skew missed at 0.680 and
+       0.715 ns (runs/tree-2.rst, trial E13). Trial 33 of runs/tree-1.rst,
+       with taps formed within classes of delay, had 0.517 and 0.597 ns of
+       skew and missed the power goal on the ECO level

@@ -114,9 +114,9 @@ the block is synchronized. Both clocks enter on the west edge.
 The Liberty views carry each clock's insertion delay from the block's pin to
 its registers as min_clock_tree_path and max_clock_tree_path. The table gives
 the rising edge at an ideal input edge (input transition 0), from the views
-that ``make signoff`` built for release 1.1 (run signoff-2, the tree of
-runs/tree-1.rst, trial 33), with release 1.0's (route-5 and eco-1) beside
-them.
+that ``make views`` and ``make views_eco`` built for release 1.1 (the tree
+of runs/tree-2.rst, trial E13, which run signoff-3 rebuilt from a clean
+checkout), with release 1.0's (route-5 and eco-1) beside them.
 
 .. list-table::
    :header-rows: 1
@@ -126,35 +126,40 @@ them.
      - clk_core, release 1.0 (ns)
      - clk_reg, release 1.1 (ns)
    * - frozen, ss_100C_1v60
-     - 3.081 to 3.573
+     - 3.076 to 3.723
      - 5.008 to 5.841
-     - 1.247 to 1.307
+     - 1.245 to 1.299
    * - frozen, tt_025C_1v80
-     - 1.700 to 1.975
+     - 1.708 to 2.049
      - 2.775 to 3.210
-     - 0.705 to 0.740
+     - 0.704 to 0.736
    * - frozen, ff_n40C_1v95
-     - 1.113 to 1.297
+     - 1.119 to 1.339
      - 1.835 to 2.128
-     - 0.481 to 0.505
+     - 0.480 to 0.502
    * - ECO, ss_100C_1v60
-     - 3.194 to 3.763
+     - 3.201 to 3.883
      - 5.181 to 6.015
-     - 1.279 to 1.344
+     - 1.276 to 1.336
    * - ECO, tt_025C_1v80
-     - 1.761 to 2.077
+     - 1.775 to 2.140
      - 2.867 to 3.302
-     - 0.722 to 0.761
+     - 0.720 to 0.757
    * - ECO, ff_n40C_1v95
-     - 1.150 to 1.355
+     - 1.159 to 1.401
      - 1.895 to 2.189
-     - 0.492 to 0.519
+     - 0.491 to 0.517
+
+Each corner's view is written in a laypnr session of its own, with only
+that corner's Liberty loaded, so the fast view keeps the fast corner's
+delays: chn_valid's clock-to-output arc starts at 1.582 ns in the fast view
+of the frozen level, against 4.458 ns in the slow one.
 
 A top balanced to release 1.0 must be balanced again for release 1.1. Its
-clk_core arrives about 2.3 ns earlier at ss in the views, and the swing of
-the latest arrival from ss to ff falls from about 3.7 ns to about 2.3 ns. The
+clk_core arrives about 2.1 ns earlier at ss in the views, and the swing of
+the latest arrival from ss to ff falls from about 3.7 ns to about 2.4 ns. The
 FFT engine's tree and the register port's master move with it. The ECO
-level's tree is about 0.19 ns later at ss than the frozen one's, so the top
+level's tree is about 0.16 ns later at ss than the frozen one's, so the top
 integrates against the ECO level's views.
 
 The project's stage reports of the routed layouts of release 1.1, with the
@@ -168,18 +173,18 @@ registers:
      - Frozen, min to max (mean), ns
      - ECO, min to max (mean), ns
    * - ss_100C_1v60
-     - 3.311 to 3.828 (3.588)
-     - 3.432 to 4.029 (3.747)
+     - 3.306 to 3.986 (3.718)
+     - 3.440 to 4.155 (3.879)
    * - tt_025C_1v80
-     - 1.826 to 2.114 (1.985)
-     - 1.890 to 2.222 (2.071)
+     - 1.834 to 2.192 (2.056)
+     - 1.905 to 2.289 (2.141)
    * - ff_n40C_1v95
-     - 1.196 to 1.388 (1.306)
-     - 1.235 to 1.450 (1.356)
+     - 1.201 to 1.433 (1.348)
+     - 1.244 to 1.498 (1.399)
 
 Sign-off's own timing, with the 5% derates and extracted wires, gives
-clk_core a mean arrival of 3.491 ns at ss on release 1.1's frozen level
-(signoff-2), against 5.603 ns on route-5. The port budgets count from the
+clk_core a mean arrival of 3.620 ns at ss on release 1.1's frozen level
+and 3.788 ns on its ECO level (signoff-3), against 5.603 ns on route-5. The port budgets count from the
 mean arrival at the block's port registers, so the top must balance against
 this delay:
 

@@ -556,7 +556,8 @@ padded:
 - a rib buffer on the spine for each of 8 regions, at the point of the spine
   nearest the region, driving a node between the spine and the region
 - a branch buffer at that node for each sub-region
-- a tap buffer at the sub-region's centre for each tap
+- a tap buffer at the centre of its own gates and matching buffers for each
+  tap
 - the clock gate, or a matching buffer for free registers and the SRAM clock
   pins, at the centre of its group
 - the leaf buffers, placed beside their gate and each driving one cluster of
@@ -570,15 +571,28 @@ about 1,180 um, so each entry takes several gates. Each SRAM clock pin gets a
 matching buffer and a leaf of its own, since it lies on the macro's edge
 away from the registers. Groups are cut by estimated load (0.215 fF/um of
 wire and the Liberty pin capacitance), a leaf's to 90 fF and a tap's to 150
-fF, and the taps are formed within three classes of their gates' expected
-delay with their leaves, so that a tap's registers arrive alike. The ribs
-and branches are sized from clkbuf_4, 8 and 16 toward the slowest delay of
-their level, the gates from sdlclkp_2 and 4, within 0.32 ns of slew at ss.
-Once the new cells are legalized, on the flow's estimate at ss, the gates
-and leaves are resized toward their tap's mean, each early tap gets one pad
-buffer or delay cell and a tap buffer size that make up its lead, and all
-are resized toward the mean of all registers. clk_reg has 153 registers in
-the south band and gets its tree from the tree builder.
+fF, and taps are formed by place and load. A tap buffer stands at its own
+gates' centre, so that one branch net reaches the taps of a sub-region and
+the tap nets stay short. The ribs and branches are sized from clkbuf_4, 8
+and 16 toward the slowest delay of their level, the gates from sdlclkp_2
+and 4, within 0.32 ns of slew at ss. Once the new cells are legalized, on
+the flow's estimate at ss, the gates and leaves are resized toward their
+tap's mean, each early tap gets one pad buffer or delay cell and a tap
+buffer size that make up its lead, and all are resized toward the mean of
+all registers. The leaves are sized on the Liberty tables alone at that
+point. Once the clock nets are routed, each leaf that drives registers
+takes the smallest of clkbuf_4, clkbuf_8 and its own size that keeps its
+clock pins within 0.175 ns at ss, first on the global routes and then on
+the extracted detailed routes, where its nets are routed again. That stands
+for about 108 ps at tt, within sign-off's 150 ps with room for the ECO's
+raised wire capacitance. clk_reg has 153 registers in the south band and
+gets its tree from the tree builder.
+
+Release 1.1's first tree formed the taps within three classes of their
+gates' expected delay, with each tap buffer at its sub-region's centre,
+and kept the leaves' table sizes. Its skew was lower, but its tree took
+about 7 mW more on the workload, and the ECO level missed the power goal
+(runs/tree-2.rst).
 
 We hold the routed trees to these budgets at ss_100C_1v60, on every register
 and SRAM clock pin, with parasitics extracted, at both levels.

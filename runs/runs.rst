@@ -168,6 +168,29 @@ macros over the L-shaped core.
      - 0
      - 1,012,159
      - 53.3%
+   * - tree-2, trial E13 (both levels)
+     - 7a2b7b3, frozen at 09b41b9; flow of 0d57b8e (taps by place and load,
+       leaves sized on the routes)
+     - routed, GDS, ECO on it; project checks, sign-off's power, slack,
+       clocks and electrical checks on both levels
+     - +1.334 / +0.921 (stage reports)
+     - 0
+     - +0.093 / +0.075 (stage reports)
+     - 93 tracks left by global route, closed by detailed route
+     - 0 (router)
+     - 1,001,044 / 1,026,168
+     - 53.1% / 53.5%
+   * - signoff-3 (both levels)
+     - 7a2b7b3, frozen at 09b41b9; flow of 0d57b8e (release 1.1)
+     - ``make signoff`` from a clean checkout: both levels to GDS, views,
+       CI checks and whole sign-off runs; SIGNOFF PASS at both levels
+     - +1.493 / +1.111
+     - 0
+     - +0.089 / +0.077
+     - as tree-2, trial E13
+     - 0
+     - 1,001,044 / 1,026,168
+     - 53.1% / 53.5%
 
 Records:
 
@@ -191,8 +214,12 @@ Records:
   power, the figures that release 1.1 starts from
 - tree-1.rst, the trials of release 1.1's clk_core tree, each kept or
   rejected, and the figures of the committed one at both levels
-- release-1.1.rst, the clean-checkout sign-off of release 1.1 (signoff-2),
-  its first failed attempt, and the timing exceptions
+- release-1.1.rst, the clean-checkout sign-offs of release 1.1 (signoff-2
+  on the first tree, signoff-3 on the tree of tree-2), the first failed
+  attempt, the timing exceptions and the release runs
+- tree-2.rst, where release 1.1's first tree spends its power, the trials
+  that brought the ECO level within the power goal, and what they cost in
+  skew
 
 The pictures of release 1.1's two levels, drawn from their GDS, are in
 images/. Short report excerpts stand in the records themselves.
