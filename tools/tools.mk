@@ -43,6 +43,7 @@ ECO_ORFS_COMMAND = $(ORFS_COMMAND) FLOW_VARIANT=eco \
 
 REPORT_COMMAND = $(LAYOUT) -threads $(THREADS) -exit flow/report_place.tcl
 STAGE_REPORT_COMMAND = $(LAYOUT) -threads $(THREADS) -exit flow/report_stage.tcl
+ARRIVALS_COMMAND = $(LAYOUT) -threads $(THREADS) -exit flow/clock_arrivals.tcl
 
 # Excerpts of the layout tool's logs: run time of each stage, global-route
 # overflow, diodes, and the router's violations and antenna checks.
