@@ -22,7 +22,7 @@ CTS_SETTINGS = $(COMMON_SETTINGS) $(FLOW_SDC_FILES) flow/cts.mk flow/pre_cts.tcl
 ROUTE_SETTINGS = $(COMMON_SETTINGS) flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl flow/leaf_sizing.tcl \
   flow/post_detail_route.tcl flow/tie_padding.tcl tools/routed_repair.tcl
 
-.PHONY: all synth floorplan place cts route final views views_eco pin_order pin_order_eco pin_order_compare pin_order_handoff pin_order_handoff_bad picture layout_picture layout_picture_eco check_floorplan check_floorplan_routed \
+.PHONY: all synth floorplan place cts route clock_arrivals final views views_eco pin_order pin_order_eco pin_order_compare pin_order_handoff pin_order_handoff_bad picture layout_picture layout_picture_eco check_floorplan check_floorplan_routed \
   check_floorplan_bad FORCE
 
 all: place picture check_floorplan
@@ -179,6 +179,17 @@ ROUTE_REPORT = mkdir -p $(REPORTS) && $(ROUTE_EXCERPT_COMMAND) > $(REPORTS)/rout
 
 $(STAMPS)/route_report.sha256: $(STAMPS)/5_3_fillcell.sha256 FORCE
 	$(call if_changed,route_report,$(RESULTS)/5_route.odb $(STAGE_REPORT_INPUTS),$(ROUTE_REPORT))
+
+# Arrival of every clk_core register clock pin at the slow corner on a routed
+# database, with the tree cells above it, read with its stage report's
+# extracted parasitics, and its summary against the skew budget. An analysis
+# of where the skew lies; no check reads it.
+clock_arrivals_run = ARRIVALS_ODB=$(1) ARRIVALS_SPEF=$(2) ARRIVALS_OUT=$(3).tsv ARRIVALS_LIBS="$(4)" \
+  ARRIVALS_SDC=$(firstword $(REPORT_SDC_FILES)) $(ARRIVALS_COMMAND) > $(3).log 2>&1 \
+  && python3 scripts/clock_arrivals.py $(3).tsv > $(3).txt && cat $(3).txt
+
+clock_arrivals: route
+	$(call clock_arrivals_run,$(RESULTS)/5_route.odb,$(REPORTS)/route_slow.spef,$(REPORTS)/route_slow_arrivals,$(CORNER_LIB_slow) $(SRAM_LIB))
 
 # FINAL DATABASE, DEF AND GDS
 

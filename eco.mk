@@ -12,7 +12,7 @@ ECO_SIGNOFF_CONFIG = signoff/impatiens_pfb_eco.toml
 KIT_PLATFORM = $(FLOW_HOME)/platforms/sky130hd
 
 .PHONY: kit_update check_kit_update check_kit_update_bad eco eco_banned eco_banned_bad check_floorplan_eco \
-  check_floorplan_eco_bad eco_stage_checks eco_early check_clocks_eco eco_ci eco_signoff
+  check_floorplan_eco_bad eco_stage_checks eco_early check_clocks_eco clock_arrivals_eco eco_ci eco_signoff
 
 # UPDATED KIT
 
@@ -160,6 +160,11 @@ $(STAMPS)/eco_report.sha256: $(STAMPS)/eco_final.sha256 FORCE
 
 check_clocks_eco: $(STAMPS)/eco_report.sha256
 	python3 scripts/check_clocks.py --pending signoff/pending --level eco $(ECO_REPORTS)/eco_slow.rpt $(ECO_REPORTS)/eco_fast.rpt $(ECO_REPORTS)/eco_typical.rpt
+
+# The ECO level's clock pin arrivals at the slow corner, as for the frozen
+# level (Makefile, clock_arrivals), with the updated kit's Liberty.
+clock_arrivals_eco: $(STAMPS)/eco_report.sha256
+	$(call clock_arrivals_run,$(ECO_RESULTS)/6_final.odb,$(ECO_REPORTS)/eco_slow.spef,$(ECO_REPORTS)/eco_slow_arrivals,$(ECO_LIB_slow) $(SRAM_LIB))
 
 eco_early: $(STAMPS)/eco_final.sha256
 	signoff run $(ECO_SIGNOFF_CONFIG) --early $(ECO_FINAL_DEF) --out build/signoff/early_eco
