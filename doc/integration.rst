@@ -150,7 +150,7 @@ checkout), with release 1.0's (route-5 and eco-1) beside them.
      - 1.895 to 2.189
      - 0.491 to 0.517
 
-Each corner's view is written in a laypnr session of its own, with only
+Each corner's view is written in a layout-tool session of its own, with only
 that corner's Liberty loaded, so the fast view keeps the fast corner's
 delays: chn_valid's clock-to-output arc starts at 1.582 ns in the fast view
 of the frozen level, against 4.458 ns in the slow one.

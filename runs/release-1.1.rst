@@ -117,9 +117,37 @@ on the frozen level::
 It took 30 minutes. The ECO level was not run with ``--release`` then: its
 power goal was open, and the release bars allow nothing open.
 
-The tree of tree-2: ``signoff run --release`` runs on each level in the
-clone of signoff-3, moved on to the commit that adds runs/signoff.csv of
-signoff-3 and documents only, with nothing rebuilt.
+The tree of tree-2 (release 1.1): the clone of signoff-3 was lost with its
+machine before its release runs had ended, so they ran again on a new
+15-core machine, in a clean clone of commit 406818a (the commit that adds
+runs/signoff.csv of signoff-3 and documents only, over 0d57b8e), with an
+empty build folder:
+
+1. ``make final views pin_order frozen_ci THREADS=8``, then ``make eco_ci
+   eco views_eco pin_order_eco pin_order_compare pin_order_handoff
+   pin_order_handoff_bad THREADS=8``: the targets that ``make signoff`` runs
+   ahead of the sign-off command, with every CI check and its bad input. It
+   took 19 minutes, beside a CI run of the same commit (``.ci/run`` with an
+   empty HOME, passed in 1,049 s). The stage reports and the project's clock
+   check gave signoff-3's figures again: clk_core insertion delay 3.986 ns,
+   skew 0.680 ns and 3,198 tree cells frozen; 4.155 ns, 0.715 ns and 3,198
+   on the ECO level.
+2. ``signoff run signoff/impatiens_pfb.toml --release``, 28 minutes::
+
+      PASS  record       18 of 18 items passed, 0 s
+      SIGNOFF PASS impatiens_pfb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+3. ``signoff run signoff/impatiens_pfb_eco.toml --release``, 28 minutes::
+
+      PASS  frozen       7 of 7 items passed, 311 s
+      PASS  power        4 of 4 items passed, 508 s
+      PASS  goals        4 of 4 items passed, 0 s
+      PASS  record       18 of 18 items passed, 0 s
+      SIGNOFF PASS impatiens_pfb_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Their figures are those of signoff-3 in runs/signoff.csv: power 261.93 and
+269.10 mW, setup slack at ss +1.4926 and +1.1114 ns, hold slack +0.0894 and
++0.0773 ns. DRC took 1,694 s of the ECO level's run and LVS 954 s.
 
 What the runs leave out
 -----------------------

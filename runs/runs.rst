@@ -191,6 +191,18 @@ macros over the L-shaped core.
      - 0
      - 1,001,044 / 1,026,168
      - 53.1% / 53.5%
+   * - release-1.1 (both levels)
+     - as signoff-3, at 406818a
+     - a clean clone built by the targets that ``make signoff`` runs ahead
+       of sign-off, then ``signoff run --release`` on each level: SIGNOFF
+       PASS at both levels
+     - +1.493 / +1.111
+     - 0
+     - +0.089 / +0.077
+     - as signoff-3
+     - 0
+     - 1,001,044 / 1,026,168
+     - 53.1% / 53.5%
 
 Records:
 
@@ -216,7 +228,7 @@ Records:
   rejected, and the figures of the committed one at both levels
 - release-1.1.rst, the clean-checkout sign-offs of release 1.1 (signoff-2
   on the first tree, signoff-3 on the tree of tree-2), the first failed
-  attempt, the timing exceptions and the release runs
+  attempt, the timing exceptions and the release runs of both levels
 - tree-2.rst, where release 1.1's first tree spends its power, the trials
   that brought the ECO level within the power goal, and what they cost in
   skew

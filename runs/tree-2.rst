@@ -55,7 +55,7 @@ The tree's nets, read from signoff-2's extracted parasitics at tt:
      - 1.9
 
 The leaves were sized on the Liberty tables before any wire was known, to
-0.15 ns at ss, and 1,813 of them were clkbuf_16, whose internal power is
+0.15 ns at ss, and 1,658 of the 1,958 were clkbuf_16, whose internal power is
 about 19 uW at tt against 9.7 uW for clkbuf_8. Their clock pin slews at tt
 were mostly 60 to 90 ps on the routed layout, against sign-off's 150 ps.
 The taps had been formed within three classes of delay, each with its buffer
@@ -68,8 +68,8 @@ Trials
 Each trial was routed, taken through the ECO, and measured by sign-off's
 power check alone (``signoff run --only power``) at both levels. Skew and
 slew are those of the routed stage report at ss (frozen level). Trials E1
-to E7 and E9 to E11 ran at 4 or 5 threads and E8 and E12 at 8, the thread
-count of the sign-off runs.
+to E7 and E9 to E11 ran at 4 or 5 threads, E14 at 6, and E8, E12 and E13
+at 8, the thread count of the sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -93,12 +93,13 @@ count of the sign-off runs.
      - kept; most changed leaves are behind gates, where the slew leaves
        room
    * - E2
-     - E1 with the layout tool's power price and slack spending before
-       global placement (tools/placement_power.tcl)
+     - E1 with the layout tool's power price and slack spending set before
+       global placement
      - 267.35 / 274.90
      - 3.289 to 3.825
-     - kept; setup slack at ss 0.880 ns against 1.314 ns, and the gates'
-       registers were not placed closer (600 copies)
+     - tried again in E12, then dropped; setup slack at ss 0.880 ns against
+       1.314 ns, and the gates' registers were not placed closer (600
+       copies)
    * - E3
      - E1 with each tap buffer at its own tap's centre
      - 266.56 / 273.88
@@ -146,8 +147,8 @@ count of the sign-off runs.
      - 262.50 / 269.84
      - 3.260 to 3.865
      - rejected: E2's setting now added 0.8 mW of repair buffers and logic
-       against E8, so its gain in E2 was the placement's chance, and it
-       left 0.16 mW to the goal
+       against E8, so its gain in E2 lies within what another placement
+       gives, and it left 0.16 mW to the goal
    * - E13
      - E8 with leaves sized to 0.175 ns at ss (660 leaves changed, 571 on
        the global routes and 89 on the extracted ones)
@@ -161,13 +162,17 @@ count of the sign-off runs.
      - rejected: 0.7 mW less, but branch nets of 0.578 ns slew, 4 regions,
        and setup slack at ss of 0.483 ns
 
-The threshold of E12 comes from E8's routed layout. Its leaves' clock pin
-slews at ss were 1.56 to 1.71 times those at tt (5th to 95th percentile,
-median 1.62, laypnr's extraction with the kit's max and nom rules). Read
-with sign-off's parasitics of E8 and its workload activity, leaves sized
-to 110 ps at tt on the frozen level took 1.75 mW off each level (383
-leaves) and left the ECO level's largest clock pin slew at 135 ps; sized to
-115 ps, 2.2 mW and 140 ps. 0.175 ns at ss stands for about 108 ps at tt.
+The threshold of E12 and E13 comes from E8's routed layout. Its leaves'
+clock pin slews at ss were 1.56 to 1.71 times those at tt (5th to 95th
+percentile, median 1.62, the layout tool's extraction with the kit's max
+and nom rules). An estimate on E8's routed layout, not a sign-off run,
+resized the leaves in a timing session that read sign-off's extracted
+parasitics and workload activity of E8 and summed the instances' power at
+tt: leaves sized to 110 ps at tt on the frozen level took 1.75 mW off each
+level (383 leaves) and left the ECO level's largest clock pin slew at 135
+ps; sized to 115 ps, 2.2 mW and 140 ps. 0.175 ns at ss stands for about
+108 ps at tt, and E13's stage reports read 127 ps frozen and 136 ps on the
+ECO level at the worst clock pin.
 
 Result
 ------
@@ -241,6 +246,39 @@ What the power cost
   size after the balancing arrive up to about 0.1 ns later. Skew rose from
   0.517 to 0.680 ns on the frozen level. Balancing on the routed wires, by
   pads below the taps, was not tried.
+- Where the skew lies. ``make clock_arrivals`` and ``make
+  clock_arrivals_eco`` read every clk_core register clock pin at ss on the
+  routed layouts of the release runs' build (commit 406818a, whose stage
+  reports give the same clock figures as E13), with the extracted
+  parasitics of the stage reports. The 0.40 ns budget is missed in the
+  tails, not across the tree:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Figure (ss)
+       - Frozen
+       - ECO
+     * - arrival, earliest to latest
+       - 3.306 to 3.986 ns
+       - 3.440 to 4.155 ns
+     * - 1st to 99th percentile
+       - 3.524 to 3.922 ns (0.398 ns)
+       - 3.665 to 4.089 ns (0.424 ns)
+     * - pins in the largest 0.40 ns window
+       - 18,546 of 18,891 (98.2%)
+       - 18,257 (96.6%)
+     * - pins earlier than the latest less 0.40 ns
+       - 1,771, under 209 of 1,958 leaf drivers and 81 of 188 taps
+       - 2,492, under 265 leaf drivers and 87 taps
+     * - pins within 0.10 ns of the latest
+       - 480
+       - 561
+
+  Balancing toward the latest arrival would pad some 200 to 270 leaf
+  drivers, each a cell more and its internal power, with 0.90 mW left to the
+  ECO level's power goal; pulling in the latest 480 pins means larger cells
+  above them. Neither was tried.
 - Insertion delay. The smaller leaves add about 0.05 ns at ss to the latest
   path: 3.986 ns frozen, 4.155 ns on the ECO level.
 - Tree-net slew. A branch net now reaches its sub-region's taps, not one
