@@ -282,7 +282,20 @@ What the power cost
 - Insertion delay. The smaller leaves add about 0.05 ns at ss to the latest
   path: 3.986 ns frozen, 4.155 ns on the ECO level.
 - Tree-net slew. A branch net now reaches its sub-region's taps, not one
-  point at its centre: 0.460 ns at ss on the worst one.
+  point at its centre: 0.460 ns at ss on the worst one. On the release
+  runs' build, five nets of the upper tree exceed 0.40 ns at ss on the
+  frozen level (clock_branch_6_3, 6_4, 6_0 and 4_2, clock_rib_1, 0.404 to
+  0.460 ns), and the trunk, ribs and branches carry 0.19 to 0.27 pF each on
+  a clkbuf_16, the largest clock buffer of the library. An estimate, not a
+  flow run: a timing session on that build, with the extracted resistance
+  of the 62 trunk, rib and branch nets halved in the parasitics file (as a
+  double-width rule would roughly give), read 0.450 ns on the worst net;
+  with their capacitance also raised by 30%, 0.534 ns. The slew follows the
+  nets' capacitance and the slow slew that each buffer receives from the
+  level above, not the wires' resistance, so a wider rule would not meet
+  the budget; more upper buffers with shorter nets cost stages and delay
+  against the 8-stage and 4.0 ns budgets. The scaling script of that
+  estimate is not in the repository, and a wider rule was not tried.
 - The leaves behind the gates still carry 60 pF of wire, since a gate's
   registers spread (one permutation entry over 1,180 um). That, not the
   drive of the leaves, is what keeps the tree's power where it is: sign-off's
