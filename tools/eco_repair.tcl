@@ -2,7 +2,16 @@
 # wires extracted with the updated kit's raised slow-corner rules, routes the
 # touched nets again and takes back a round that ends worse. Margins are those
 # of the frozen design's repair on routed wires.
+#
+# Crosstalk: the repair times with the layout tool's crosstalk model, with the
+# settings of the frozen flow (tools/crosstalk_aim.tcl: share 1, fitted terms
+# out, no buffers beside block pins), so that the raised wire capacitance
+# and the reroutes of the ECO are repaired with crosstalk counted. The nets
+# spaced in the frozen flow keep their rule when they are routed again. The
+# database is written for plain timing, as sign-off reads it.
+source [file join [file dirname [info script]] crosstalk_aim.tcl]
 repair_routed_timing -rounds 3 -more_rounds -hold_margin 0.05 -skip_antennas \
   -extract_args [list -ext_model_file $::env(ECO_RC_RULES)] \
   -design_args [list -slew_margin 10 -cap_margin 10] \
   -route_args $::env(ECO_ROUTE_ARGS)
+source [file join [file dirname [info script]] crosstalk_aim_off.tcl]

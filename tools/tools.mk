@@ -23,6 +23,7 @@ ORFS_COMMAND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) \
   DETAILED_ROUTE_ARGS="-droute_end_iter 64 -verbose 1 -bridge_antennas" \
   ROUTED_REPAIR_TCL=$(abspath tools/routed_repair.tcl) \
+  XT_AIM_TCL=$(abspath tools/crosstalk_aim.tcl) XT_AIM_OFF_TCL=$(abspath tools/crosstalk_aim_off.tcl) \
   ROUTED_RC_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
 WRITE_DEF_COMMAND = $(LAYOUT) -threads $(THREADS) -exit flow/write_def.tcl
@@ -30,7 +31,7 @@ WRITE_DEF_COMMAND = $(LAYOUT) -threads $(THREADS) -exit flow/write_def.tcl
 # ECO
 
 # The ECO script sources the layout tool's repair on routed wires from here.
-ECO_REPAIR_FILES = tools/eco_repair.tcl
+ECO_REPAIR_FILES = tools/eco_repair.tcl tools/crosstalk_aim.tcl tools/crosstalk_aim_off.tcl
 ECO_COMMAND = ECO_REPAIR_TCL=tools/eco_repair.tcl ECO_ROUTE_ARGS="-droute_end_iter 64 -verbose 1 -bridge_antennas" \
   $(LAYOUT) -threads $(THREADS) -exit flow/eco.tcl
 
@@ -44,6 +45,10 @@ ECO_ORFS_COMMAND = $(ORFS_COMMAND) FLOW_VARIANT=eco \
 REPORT_COMMAND = $(LAYOUT) -threads $(THREADS) -exit flow/report_place.tcl
 STAGE_REPORT_COMMAND = $(LAYOUT) -threads $(THREADS) -exit flow/report_stage.tcl
 ARRIVALS_COMMAND = $(LAYOUT) -threads $(THREADS) -exit flow/clock_arrivals.tcl
+# Crosstalk analysis of a routed database: the layout tool's crosstalk model
+# and its count of nets into blocks that switching neighbours could flip.
+CROSSTALK_COMMAND = $(LAYOUT) -threads $(THREADS) -exit tools/crosstalk.tcl
+CROSSTALK_FILES = tools/crosstalk.tcl
 
 # Excerpts of the layout tool's logs: run time of each stage, global-route
 # overflow, diodes, and the router's violations and antenna checks.
