@@ -18,11 +18,12 @@ COMMON_SETTINGS = flow/config.mk $(SRAM_LEF)
 FLOORPLAN_SETTINGS = $(COMMON_SETTINGS) flow/floorplan.mk flow/geometry.tcl
 PLACE_SETTINGS = $(COMMON_SETTINGS) flow/place.mk flow/tie_padding.tcl
 CTS_SETTINGS = $(COMMON_SETTINGS) $(FLOW_SDC_FILES) flow/cts.mk flow/pre_cts.tcl flow/tie_padding.tcl \
-  flow/clock_tree.tcl flow/clock_balance.tcl flow/fanout_trees.tcl flow/geometry.tcl flow/cts.tcl
+  flow/clock_tree.tcl flow/clock_balance.tcl flow/fanout_trees.tcl flow/geometry.tcl flow/cts.tcl \
+  flow/crosstalk_split.tcl
 ROUTE_SETTINGS = $(COMMON_SETTINGS) flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl flow/leaf_sizing.tcl \
-  flow/post_detail_route.tcl flow/tie_padding.tcl tools/routed_repair.tcl
+  flow/post_detail_route.tcl flow/tie_padding.tcl tools/routed_repair.tcl tools/crosstalk_aim.tcl tools/crosstalk_aim_off.tcl
 
-.PHONY: all synth floorplan place cts route clock_arrivals final views views_eco pin_order pin_order_eco pin_order_compare pin_order_handoff pin_order_handoff_bad picture layout_picture layout_picture_eco check_floorplan check_floorplan_routed \
+.PHONY: all synth floorplan place cts route clock_arrivals crosstalk final views views_eco pin_order pin_order_eco pin_order_compare pin_order_handoff pin_order_handoff_bad picture layout_picture layout_picture_eco check_floorplan check_floorplan_routed \
   check_floorplan_bad FORCE
 
 all: place picture check_floorplan
@@ -190,6 +191,35 @@ clock_arrivals_run = ARRIVALS_ODB=$(1) ARRIVALS_SPEF=$(2) ARRIVALS_OUT=$(3).tsv 
 
 clock_arrivals: route
 	$(call clock_arrivals_run,$(RESULTS)/5_route.odb,$(REPORTS)/route_slow.spef,$(REPORTS)/route_slow_arrivals,$(CORNER_LIB_slow) $(SRAM_LIB))
+
+# CROSSTALK
+
+# The final database of a level timed with the layout tool's crosstalk model
+# and without it, on one exact extraction with couplings by pairs: setup and
+# hold at the slow corner and hold at the fast one (setup read there too), in
+# the functional and the scan shift mode, one corner and mode a session. The
+# session at the slow corner in the functional mode also counts the nets into
+# SRAM pins that switching neighbours could flip. scripts/crosstalk_report.py
+# fails on a victim, on negative slack with crosstalk that signoff/pending
+# does not list, on readings that differ by more than crosstalk, and on a
+# session that did not finish.
+XT_SESSIONS = slow_func slow_scan_shift fast_func fast_scan_shift
+crosstalk_session = XT_ODB=$(2) XT_LIBS="$(3) $(SRAM_LIB)" XT_RC_RULES=$(4) XT_SETRC=$(5) \
+  XT_SDC=constraints/impatiens_pfb_$(7).sdc XT_CORNER=$(6) XT_MODE=$(7) XT_COUNT=$(8) XT_OUT=$(1)/$(6)_$(7) \
+  $(CROSSTALK_COMMAND) > $(1)/$(6)_$(7).log 2>&1 || { tail -20 $(1)/$(6)_$(7).log; exit 1; }
+# $(1) folder, $(2) database, $(3) slow Liberty, $(4) slow rules, $(5) fast Liberty, $(6) fast rules,
+# $(7) layer RC script, $(8) level
+crosstalk_run = rm -rf $(1) && mkdir -p $(1) \
+  && $(call crosstalk_session,$(1),$(2),$(3),$(4),$(7),slow,func,1) \
+  && $(call crosstalk_session,$(1),$(2),$(3),$(4),$(7),slow,scan_shift,0) \
+  && $(call crosstalk_session,$(1),$(2),$(5),$(6),$(7),fast,func,0) \
+  && $(call crosstalk_session,$(1),$(2),$(5),$(6),$(7),fast,scan_shift,0) \
+  && python3 scripts/crosstalk_report.py --level $(8) --pending signoff/pending --count $(1)/slow_func \
+       $(addprefix $(1)/,$(XT_SESSIONS)) > $(1)/summary.txt; status=$$?; cat $(1)/summary.txt; exit $$status
+
+crosstalk: $(STAMPS)/6_report.sha256
+	$(call crosstalk_run,$(REPORTS)/crosstalk,$(RESULTS)/6_final.odb,$(CORNER_LIB_slow),$(CORNER_RC_slow),\
+	  $(CORNER_LIB_fast),$(CORNER_RC_fast),$(FLOW_HOME)/platforms/sky130hd/setRC.tcl,frozen)
 
 # FINAL DATABASE, DEF AND GDS
 

@@ -85,7 +85,7 @@ frozen_ci: tools_present function bench-l8 bench-xcheck bench-xcheck-fault synth
 # level is judged after the frozen design's run.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: final views pin_order frozen_ci
+signoff: final views pin_order frozen_ci crosstalk
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/impatiens_pfb
 	$(MAKE) --no-print-directory eco_ci eco views_eco pin_order_eco pin_order_compare pin_order_handoff pin_order_handoff_bad
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/impatiens_pfb_eco

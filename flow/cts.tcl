@@ -8,4 +8,9 @@ set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 repair_timing_helper
+
+# Runs into the SRAMs are cut into pieces before routing, so that switching
+# neighbours can flip none of them; see crosstalk_split.tcl.
+source [file join [file dirname [info script]] crosstalk_split.tcl]
+split_sram_inputs 400 sky130_fd_sc_hd__buf_4
 detailed_placement
