@@ -281,3 +281,60 @@ The Status column says whether each covering test or run has been run.
        0.715 ns (runs/tree-2.rst, trial E13). Trial 33 of runs/tree-1.rst,
        with taps formed within classes of delay, had 0.517 and 0.597 ns of
        skew and missed the power goal on the ECO level
+   * - R18
+     - The repair had no power to spend on the ECO level: 269.10 mW plus
+       300 repeaters at 5 uW is over 270 mW before any hold cell.
+     - high
+     - Cost measured by class of pin from instance power on the ECO level;
+       recovery at the leaves' sizes and the routed repair's area recovery
+       above 1 ns of slack; the ECO may change its repair settings for it.
+     - sign-off's power check on the ECO level; runs/crosstalk-1.rst, cost
+       by class
+     - missed: the 1,454 repeaters take 0.372 mW on the workload (0.337 mW
+       of it slot write data), but the ECO level reads 272.44 mW, 3.34 mW
+       over release 1.1, most of it the repair with crosstalk counted and
+       the clock tree; the area recovery did nothing (trials X7 to X9) and
+       leaf sizes were not changed. Sign-off's power check alone, no whole
+       sign-off run
+   * - R19
+     - A repeater at the SRAM pin leaves the coupled run and its driver as
+       they were.
+     - high
+     - The run is cut where it enters the channel on the driver's side and
+       along it; a net counts as a victim through its repeaters.
+     - the exact-extraction victim list and count at both levels
+       (runs/crosstalk-0.rst, runs/crosstalk-1.rst)
+     - run: 156 to 1 victims frozen and 154 to 1 on the ECO level (trial
+       X6); the tool's cure of a buffer beside the pin is turned off. The
+       count is the tool's, on each net that reaches an SRAM pin; the one
+       left is a cut piece into web0 of delay bank 4
+   * - R20
+     - The two timing readings differed by more than crosstalk (share 1.15
+       on designs with clock gates, fitted hold terms above 1.2 V).
+     - medium
+     - Both readings keep share 1 and leave the fitted terms out; the
+       reading without crosstalk equals a plain timing.
+     - ``make crosstalk`` and ``make crosstalk_eco`` (the report fails if
+       the quiet and plain readings differ); runs/crosstalk-0.rst, one path
+       in both readings
+     - run: equal to the fourth decimal in every session of both levels, on
+       release 1.1 and on trial X6
+   * - R21
+     - Spacing on clock nets before repair stops the repair.
+     - medium
+     - Spacing after the last repair round, or through the detailed
+       router's options that the routed repair passes on; a trial decides.
+     - runs/crosstalk-1.rst, trial X6
+     - partly run: spacing on signal runs into the SRAMs after the last
+       repair round routed clean and cut the victims (X2, X6); no upper
+       clock-tree net was given spacing, none being a counted victim; the
+       router-options way was not tried; the global router dropped the rule
+       on 916 of 1,592 nets
+   * - R22
+     - The victim count came from a sampled extraction.
+     - medium
+     - The count is taken from an exact extraction with couplings by pairs
+       on each level's final database.
+     - ``make crosstalk``, ``make crosstalk_eco``
+     - run: exact counts 156 and 154 on release 1.1 (the sampled ones were
+       180 and 172), 1 and 1 on trial X6

@@ -155,6 +155,14 @@ that corner's Liberty loaded, so the fast view keeps the fast corner's
 delays: chn_valid's clock-to-output arc starts at 1.582 ns in the fast view
 of the frozen level, against 4.458 ns in the slow one.
 
+Release 1.2 is in progress and not released. On its layout so far
+(runs/crosstalk-1.rst, trial X6) the frozen level's views give clk_core
+3.092 to 3.835 ns at ss, 1.719 to 2.114 ns at tt and 1.127 to 1.366 ns at
+ff, and clk_reg 1.260 to 1.317, 0.711 to 0.748 and 0.484 to 0.509 ns; the
+ECO level's views of that layout were not read for this note. Its stage
+reports give the ECO level's clk_core 4.360 ns at ss at the latest register,
+0.2 ns later than release 1.1's.
+
 A top balanced to release 1.0 must be balanced again for release 1.1. Its
 clk_core arrives about 2.1 ns earlier at ss in the views, and the swing of
 the latest arrival from ss to ff falls from about 3.7 ns to about 2.4 ns. The
@@ -327,3 +335,46 @@ What rests on an estimate
 - The IR drop was computed with ideal supplies at every met5 supply pin of
   the block, not from the SoC's bumps.
 - The SRAMs are black boxes in DRC and LVS. Density was not checked.
+
+Crosstalk
+---------
+
+Release 1.2 analyses crosstalk on the block's routed wires with the layout
+tool's model (``make crosstalk``, ``make crosstalk_eco``; the README says
+what it covers). It is not a sign-off check. Figures of its layout so far
+(runs/crosstalk-1.rst, trial X6, not released), against release 1.1
+(runs/crosstalk-0.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen, X6 (release 1.1)
+     - ECO, X6 (release 1.1)
+   * - nets into SRAM pins that neighbours could flip
+     - 1 (156)
+     - 1 (154)
+   * - setup at ss, func, with crosstalk
+     - -1.879 ns (-6.103)
+     - -2.178 ns (-6.551)
+   * - hold with crosstalk, worst corner (ff)
+     - +0.044 ns (-0.041)
+     - +0.078 ns (-0.042)
+
+The worst setup misses with crosstalk are on long nets inside the block
+(coefficient read data, coefficient words to the lanes, slot data); the
+block's port paths were not read apart from them.
+
+The FFT engine abuts both edges of the notch. The router keeps a block
+wire's centre line at least 0.51 um off the die's edge (0.690 um on the
+west-facing edge, met3, and 0.510 um on the south-facing edge, met2, on the
+frozen level of X6): about half a spacing between a wire's edge and the
+boundary, so the engine's wires along its own edge sit within one or two
+tracks of the block's. ``scripts/notch_nets.py`` lists the block's nets
+with wire within 2 um of either edge: 77 along the west-facing edge and 24
+along the south-facing edge on that layout, the longest 752.8 um of met1 at
+0.85 um (net10783, south-facing edge) and 519.1 um of met4 at 1.10 um
+(net2655, west-facing edge). The top should keep its own wires one track
+further off the notch edges, or time these nets with the engine's wires in
+a flat extraction. The ECO level's nets along the edges were not listed.
+

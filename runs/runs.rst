@@ -203,6 +203,18 @@ macros over the L-shaped core.
      - 0
      - 1,001,044 / 1,026,168
      - 53.1% / 53.5%
+   * - crosstalk-1 X6 (both levels)
+     - 09b41b9 (flow of 461f58a)
+     - final database at both levels; crosstalk analysis and sign-off's
+       power check; no whole sign-off run in this record
+     - +1.052 / +0.395 plain, -1.879 / -2.178 with crosstalk (the layout
+       tool's reading at ss)
+     - 0 plain
+     - +0.070 / +0.090 plain, +0.044 / +0.078 with crosstalk (ff)
+     - not recorded
+     - 0 router violations
+     - 1,014,855 / 1,041,071
+     - 53.3% / 53.7%
 
 Records:
 
@@ -232,6 +244,11 @@ Records:
 - tree-2.rst, where release 1.1's first tree spends its power, the trials
   that brought the ECO level within the power goal, and what they cost in
   skew
+- crosstalk-0.rst, release 1.1's layouts read with the layout tool's
+  crosstalk model: the victims by pin and bank, the readings with and
+  without crosstalk, and the trials taken back on that layout
+- crosstalk-1.rst, the trials of release 1.2's crosstalk repair, the ECO
+  taken again on the kept one, and the repeaters' power by class
 
 The pictures of release 1.1's two levels, drawn from their GDS, are in
 images/. Short report excerpts stand in the records themselves.

@@ -2,7 +2,8 @@
 """Sums the power of the crosstalk repeaters (flow/repair_power.tcl) by class of SRAM pin.
 
 Reads PREFIX.tsv (repeater, SRAM pin that its chain reaches) and
-PREFIX_instances.rpt (the timer's instance power). Classes: the pin kind
+PREFIX_instances.rpt (the timer's instance power), or, given as a second
+argument, the instance power table of sign-off's power check on the workload. Classes: the pin kind
 (din, csb, web) and the bank kind (coefficient, delay line or reorder). Exits 1 on a
 repeater without power or without an SRAM pin, or on a line it can't read.
 """
@@ -11,8 +12,22 @@ import re
 import sys
 
 
+def read_workload(path):
+    """Instance power from sign-off's power check on the workload (instances.tsv)."""
+    power = {}
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header[:6] != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
+            raise SystemExit(f"{path}: unexpected header {header}")
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            power[fields[0]] = [float(value) for value in fields[2:6]]
+    return power
+
+
 def main():
     prefix = sys.argv[1]
+    workload = sys.argv[2] if len(sys.argv) > 2 else None
     pins = {}
     with open(prefix + ".tsv") as handle:
         next(handle)
@@ -29,6 +44,12 @@ def main():
             elif line.strip() and not line.lstrip().startswith(("Internal", "Power", "---", "[INFO")):
                 print(f"unread line: {line.rstrip()}")
                 return 1
+    if workload:
+        # The same classes, priced with the workload's activity instead.
+        power = read_workload(workload)
+        print(f"instance power on the workload, from {workload}")
+    else:
+        print("instance power with the timer's default activity")
     sums = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
     for name, pin in pins.items():
         if name not in power:
