@@ -7,9 +7,10 @@ couplings by pairs; runs/crosstalk-0.rst says how it reads). The flow was
 rebuilt from the clock tree stage for each; placement, the tree's
 structure, pins, outline, macros and grid are those of release 1.1. Trial
 X6 is the state of commits 461f58a and later, and the figures of the ECO
-level are from the kit update taken again on its frozen database. Sign-off
-had not been run on X6 when this record was written; the power figures are
-sign-off's power check alone (``signoff run ... --only power``).
+level are from the kit update taken again on its frozen database. The power
+figures are sign-off's power check alone (``signoff run ... --only
+power``). One whole sign-off run was made, on X6's frozen level (below); the
+ECO level of X6 had no whole sign-off run.
 
 Trials
 ------
@@ -78,6 +79,15 @@ Trials
      - +0.967 plain
      - not read
      - no effect: the recovery did not start
+   * - X10
+     - X6 with one more routed repair of the slew and capacitance limits
+       alone, on plain timing, after the spacing
+     - not read
+     - +1.053 plain
+     - not read
+     - no effect: both rounds were taken back for the 10 and 20 antenna
+       violations they brought; 33 pins stayed at or over the limits less
+       10%. Not kept
 
 The spacing: the global router dropped the rule on 916 of the 1,592 nets
 (GRT-0273, "to reduce congestion") in the frozen flow and on 42 more nets in
@@ -142,6 +152,29 @@ X6 at both levels
    * - SRAM address pin slew, worst
      - 0.0390 ns (limit 0.04)
      - not read
+
+Sign-off of X6's frozen level
+-----------------------------
+
+``signoff run signoff/impatiens_pfb.toml`` on the build of X6 (not a clean
+checkout, no ``--record``): SIGNOFF FAIL, 28 checks passed, electrical and
+record failed, frozen, rebuilt, levels and faults not applicable.
+
+::
+
+  FAIL  electrical   15 of 19 items passed, 392 s
+          fail slew/func/ss_100C_1v60: 30 pins over; worst xt_split13381/A 1.831 ns (at most 1.5), xt_split13331/A 1.807 ns (at most 1.5)
+          fail capacitance/func/ss_100C_1v60: 2 pins over; worst xt_split13382/X 363.4 fF (at most 353.4), u_input.slot_data[240]$_DFF_PP0_/Q 121 fF (at most 115.4)
+  FAIL  record       16 of 18 items passed, 0 s
+          fail setup_slack_ns: 1.0456, recorded as 1.4926 (within 0.188)
+          fail wire_length_um: 7.5274e+06, recorded as 7.0153e+06 (within 1.4e+05)
+  figures: ... power_mw=264.97 setup_slack_ns=1.0456 hold_slack_ns=0.089387 ...
+
+The scan_shift mode repeats the same slew and capacitance items. The record
+check compares with release 1.1's recorded figures, which a recorded run of
+this layout would replace; the wire length grew by 7% with the cut runs and
+the spacing. The electrical items are listed in signoff/pending. Slack,
+clocks, routing, antenna, DRC, LVS, IR drop, power and the rest passed.
 
 The worst setup paths with crosstalk no longer end at the SRAMs' data pins
 alone: coefficient read data into the register block (-1.879 ns, wire
