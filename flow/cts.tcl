@@ -14,3 +14,4 @@ repair_timing_helper
 source [file join [file dirname [info script]] crosstalk_split.tcl]
 split_sram_inputs 400 sky130_fd_sc_hd__buf_4
 detailed_placement
+xt_mend_pieces 400 sky130_fd_sc_hd__buf_4 4

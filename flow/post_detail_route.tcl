@@ -32,33 +32,6 @@ source $::env(XT_AIM_TCL)
 # routed again. The layout tool's own command for it is named in tools/.
 source $::env(ROUTED_REPAIR_TCL)
 
-# SPACING OF THE RUNS INTO THE SRAMS
-
-# After the last repair round, every net into an SRAM data, chip select or
-# write enable pin, and every piece of a run cut by crosstalk_split.tcl, gets
-# twice the layers' spacing and is routed again. Spacing given before the
-# repair can stop it; given here, the repair is done.
-create_ndr -name xt_spacing -spacing *2
-set spaced {}
-set block [ord::get_db_block]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} { continue }
-  set into_sram 0
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isInputSignal]
-        && [regexp {^(din|csb|web)[01]} [[$iterm getMTerm] getName]]} { set into_sram 1 }
-  }
-  if {$into_sram || [string match xt_split_net* [$net getName]]} { lappend spaced $net }
-}
-global_route -start_incremental
-foreach net $spaced {
-  assign_ndr -ndr xt_spacing -net [$net getName]
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-global_route -end_incremental
-puts "Crosstalk spacing: [llength $spaced] nets routed again at twice the spacing"
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS)
-
 # ANTENNAS
 
 set antenna_rounds 0
