@@ -7,8 +7,8 @@
 # factor on data stays (share 1, early 1) and the model's fitted terms are
 # left out, as in the crosstalk analysis (tools/crosstalk.tcl). Its cure of
 # nets into blocks, a buffer beside the block's pin, is left out: it leaves
-# the coupled run and its driver as they are. flow/crosstalk_split.tcl and
-# the spacing in flow/post_detail_route.tcl cure those runs instead. The aim
+# the coupled run and its driver as they are. flow/crosstalk_split.tcl cuts
+# those runs instead. The aim
 # is kept in the database until tools/crosstalk_aim_off.tcl ends it.
 # The aim's layout parts stay off (-layout 0): they would even out the clock
 # tree, draw registers together and change the ports' buffers, and the tree

@@ -6,11 +6,16 @@
 # Crosstalk: the repair times with the layout tool's crosstalk model, with the
 # settings of the frozen flow (tools/crosstalk_aim.tcl: share 1, fitted terms
 # out, no buffers beside block pins), so that the raised wire capacitance
-# and the reroutes of the ECO are repaired with crosstalk counted. The nets
-# spaced in the frozen flow keep their rule when they are routed again. The
+# and the reroutes of the ECO are repaired with crosstalk counted. The
 # database is written for plain timing, as sign-off reads it.
 source [file join [file dirname [info script]] crosstalk_aim.tcl]
-repair_routed_timing -rounds 3 -more_rounds -hold_margin 0.05 -skip_antennas \
+# The hold margin is 0.01 ns: under the crosstalk aim the hold slack already
+# holds what switching neighbours take, so a larger margin is paid twice
+# (laypnr's RSZ-9967). At 0.05 ns the repair padded endpoints that met hold
+# and missed the margin alone: 54 of 71 with 773 hold buffers on the frozen
+# level, all 171 with 470 on the ECO level (runs/crosstalk-2.rst, trial X13),
+# on scan paths whose flops toggle in functional mode.
+repair_routed_timing -rounds 3 -more_rounds -hold_margin 0.01 -skip_antennas \
   -extract_args [list -ext_model_file $::env(ECO_RC_RULES)] \
   -design_args [list -slew_margin 10 -cap_margin 10] \
   -route_args $::env(ECO_ROUTE_ARGS)
