@@ -3,26 +3,29 @@
 # A net into an SRAM input pin that runs far from its driver couples along
 # its run beside the bus wires of the same slot, in the bands and in the
 # channels between the macros, and its far end is held only through the
-# whole wire. A repeater beside the pin would leave that run and its driver
-# as they are. Here each such run is cut into pieces of at most
-# XT_SPLIT_SPAN um along the way that the router takes: first along the band
-# from the driver to the channel, then up or down the channel to the pin.
-# One repeater stands where the run enters the channel on the driver's side,
-# the others at even steps along both legs, so that every piece is driven
-# from its own near end. Address pins are driven from the registers placed
-# at the pins, and wmask is tied, so their nets are short and stay as they
-# are; clock pins are left to the clock tree.
+# whole wire. A repeater beside the pin alone would leave that run and its
+# driver as they are. Here each run that reaches more than a quarter of the
+# span from its driver is cut into pieces of at most the span along the way
+# that the router takes (xt_way): off the macro's edge at the pin, along the
+# band to the nearest channel and through it where the straight way would
+# cross a macro, then along the driver's band. One repeater stands just off
+# the macro's edge at the pin, so that the run along the edge beside the
+# other data bits ends in a repeater and not in the SRAM pin; one at each
+# corner of the way, where the run enters and leaves a channel; the others
+# at even steps along each leg, so that every piece is driven from its own
+# near end. Address pins are driven from the registers placed at the pins,
+# and wmask is tied, so their nets are short and stay as they are; clock
+# pins are left to the clock tree.
 #
 # The bands between the SRAM rows are placement regions of the lanes, and
 # the legalizer keeps every cell outside a region's group out of it, so each
 # repeater joins the region that holds its point (xt_join_region), as the
-# clock tree's cells do. A point that falls on a macro or in the notch is moved to the nearest free
-# edge first, since the legalizer would otherwise carry the repeater to the
-# nearest free row, up to hundreds of microns away, and leave pieces longer
-# than the span (release 1.2's first cut: 754 of 1,723 pieces over 400 um,
-# 435 um of largest displacement). After legalization, every piece whose
-# ends still lie more than the span apart gets one more repeater at its
-# middle, for a few rounds (xt_mend_pieces).
+# clock tree's cells do. A point that falls on a macro or in the notch is
+# moved to the nearest free edge. Without both, the legalizer carried
+# repeaters up to 435 um, and 754 of 1,723 pieces ended over 400 um (release
+# 1.2's first cut, runs/crosstalk-2.rst). After legalization, every piece
+# whose ends still lie more than the span apart gets one more repeater at
+# its middle, for a few rounds (xt_mend_pieces).
 #
 # split_sram_inputs returns the new repeaters. The caller legalizes them and
 # then calls xt_mend_pieces.
@@ -215,9 +218,10 @@ proc xt_way {macro px py dx dy boxes channel clearance} {
 }
 
 # Repeater points along the way from the pin (px py) through the waypoints to
-# the driver (dx dy): each leg in even steps of at most `span`, the corners
-# included, none within a quarter span of the last point kept, and none
-# right beside the driver.
+# the driver (dx dy): the first waypoint, off the macro's edge at the pin,
+# then each leg in even steps of at most `span`, the corners included, none
+# within a quarter span of the last point kept, and none right beside the
+# driver.
 proc xt_way_points {px py way dx dy span} {
   set corners [concat $way [list [list $dx $dy]]]
   set points {}
@@ -234,8 +238,11 @@ proc xt_way_points {px py way dx dy span} {
   }
   # The last point is the driver itself.
   set points [lrange $points 0 end-1]
-  set kept {}
-  lassign [list $px $py] last_x last_y
+  # The first repeater stands just off the macro's edge at the pin, so that
+  # the piece into the pin is short and the run along the macro's edge is
+  # driven and received by repeaters.
+  set kept [list [lindex $way 0]]
+  lassign [lindex $way 0] last_x last_y
   foreach point $points {
     lassign $point x y
     if {abs($x - $last_x) + abs($y - $last_y) < 0.25 * $span} { continue }
@@ -271,9 +278,9 @@ proc split_sram_inputs {span_um buffer_cell} {
       lassign [$iterm getAvgXY] ok px py
       set x_leg [expr {abs($px - $dx)}]
       set y_leg [expr {abs($py - $dy)}]
-      if {$x_leg + $y_leg <= $span} { continue }
+      if {$x_leg + $y_leg <= 0.25 * $span} { continue }
       # Points from the pin back to the driver along the router's way.
-      set way [xt_way $inst $px $py $dx $dy $boxes [expr {60 * $dbu}] [expr {6 * $dbu}]]
+      set way [xt_way $inst $px $py $dx $dy $boxes [expr {60 * $dbu}] [expr {15 * $dbu}]]
       set points [xt_way_points $px $py $way $dx $dy $span]
       if {$points eq {}} { continue }
       set load_name "[$inst getName]/$pin_name"
