@@ -9,13 +9,12 @@
 # and the reroutes of the ECO are repaired with crosstalk counted. The
 # database is written for plain timing, as sign-off reads it.
 source [file join [file dirname [info script]] crosstalk_aim.tcl]
-# The hold margin is 0.01 ns: under the crosstalk aim the hold slack already
-# holds what switching neighbours take, so a larger margin is paid twice
-# (laypnr's RSZ-9967). At 0.05 ns the repair padded endpoints that met hold
-# and missed the margin alone: 54 of 71 with 773 hold buffers on the frozen
-# level, all 171 with 470 on the ECO level (runs/crosstalk-2.rst, trial X13),
-# on scan paths whose flops toggle in functional mode.
-repair_routed_timing -rounds 3 -more_rounds -hold_margin 0.01 -skip_antennas \
+# The hold margin stays 0.05 ns under the crosstalk aim, although the aim's
+# hold slack already holds what switching neighbours take (laypnr's
+# RSZ-9967): at 0.01 ns the frozen level's hold with crosstalk at ff read
+# +0.034 ns in one trial and -0.044 ns in the next (runs/crosstalk-2.rst,
+# trials X15 and X16), and the ECO's rounds were taken back.
+repair_routed_timing -rounds 3 -more_rounds -hold_margin 0.05 -skip_antennas \
   -extract_args [list -ext_model_file $::env(ECO_RC_RULES)] \
   -design_args [list -slew_margin 10 -cap_margin 10] \
   -route_args $::env(ECO_ROUTE_ARGS)
