@@ -32,6 +32,10 @@
 
 source [file join [file dirname [info script]] geometry.tcl]
 
+# The share of the span that the pieces along the macro's edge at the pin
+# may reach.
+set ::xt_edge_share 0.4
+
 # Boxes in database units that no repeater may stand on: every macro grown
 # by a margin, and the notch.
 proc xt_keepouts {margin_um} {
@@ -229,7 +233,10 @@ proc xt_way_points {px py way dx dy span} {
   for {set i 1} {$i < [llength $corners]} {incr i} {
     lassign [lindex $corners $i] x1 y1
     set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    set pieces [expr {max(1, int(ceil($length / double($span))))}]
+    # The first leg runs along the macro's edge beside the other data bits
+    # of the bus, so its pieces are shorter.
+    set leg_span [expr {$i == 1 ? $::xt_edge_share * $span : $span}]
+    set pieces [expr {max(1, int(ceil($length / double($leg_span))))}]
     for {set k 1} {$k <= $pieces} {incr k} {
       lappend points [list [expr {$x0 + ($x1 - $x0) * double($k) / $pieces}] \
         [expr {$y0 + ($y1 - $y0) * double($k) / $pieces}]]
