@@ -51,7 +51,7 @@ Trials
      - not reached
      - not reached
      - rejected: the detailed router stopped at 20,058 violations after the
-       spacing (DRT-9976), and 538 nets broke the antenna rule
+       spacing (it rested after two starts in a row left as many), and 538 nets broke the antenna rule
    * - X12
      - X11 without the spacing
      - 78 / not read
