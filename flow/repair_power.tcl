@@ -27,7 +27,7 @@ proc chain_end {inst} {
     foreach pin [get_pins -of_objects $net -filter "direction==input"] {
       set cell [get_cells -of_objects $pin]
       if {[string match *u_macro [get_name $cell]]} { return [get_full_name $pin] }
-      if {[regexp {__(buf|inv|clkbuf|dlygate)} [get_property $cell ref_name]]} { set next $cell }
+      if {[regexp {__(buf|inv|clkbuf|clkinv|dlygate)} [get_property $cell ref_name]]} { set next $cell }
     }
     if {$next eq ""} { return "" }
     set inst $next
