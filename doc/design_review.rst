@@ -288,14 +288,17 @@ The Status column says whether each covering test or run has been run.
      - Cost measured by class of pin from instance power on the ECO level;
        recovery at the leaves' sizes and the routed repair's area recovery
        above 1 ns of slack; the ECO may change its repair settings for it.
-     - sign-off's power check on the ECO level; runs/crosstalk-1.rst, cost
-       by class
-     - missed: the 1,454 repeaters take 0.372 mW on the workload (0.337 mW
-       of it slot write data), but the ECO level reads 272.44 mW, 3.34 mW
-       over release 1.1, most of it the repair with crosstalk counted and
-       the clock tree; the area recovery did nothing (trials X7 to X9) and
-       leaf sizes were not changed. Sign-off's power check alone, no whole
-       sign-off run
+     - sign-off's power check on the ECO level; runs/crosstalk-1.rst and
+       runs/crosstalk-2.rst, cost by class
+     - missed: the 2,733 repeaters of the kept cut take 0.504 mW on the
+       ECO level's workload (0.437 mW of it slot write data;
+       runs/crosstalk-2.rst, trial X17), but the ECO level reads 271.05 mW
+       (263.34 mW frozen; 269.10 and 261.93 mW in release 1.1). The kit
+       update alone adds about 7.1 mW. The area recovery did nothing
+       (runs/crosstalk-1.rst, trials X7 to X9), a lower hold margin of the
+       repairs saved nothing measurable (X15), and a higher slew target for
+       the leaves' sizes (trial X18) saved 0.78 mW but put ECO clock pins
+       at 161.87 ps against the 150 ps limit
    * - R19
      - A repeater at the SRAM pin leaves the coupled run and its driver as
        they were.
@@ -303,11 +306,18 @@ The Status column says whether each covering test or run has been run.
      - The run is cut where it enters the channel on the driver's side and
        along it; a net counts as a victim through its repeaters.
      - the exact-extraction victim list and count at both levels
-       (runs/crosstalk-0.rst, runs/crosstalk-1.rst)
-     - run: 156 to 1 victims frozen and 154 to 1 on the ECO level (trial
-       X6); the tool's cure of a buffer beside the pin is turned off. The
-       count is the tool's, on each net that reaches an SRAM pin; the one
-       left is a cut piece into web0 of delay bank 4
+       (runs/crosstalk-0.rst, runs/crosstalk-1.rst, runs/crosstalk-2.rst)
+     - partly run: 156 to 0 victims frozen and 154 to 0 on the ECO level (trial
+       X17 of runs/crosstalk-2.rst); the tool's cure of a buffer beside the
+       pin is turned off. The cut follows the router's way through the
+       channels, with a repeater at each corner and the leg along the
+       macro's edge in pieces of at most 160 um. The tool counts nets into
+       the SRAM pins; with the repeaters just off the pins taken out in a
+       trial, so that the run before each counts at the pin, the count was
+       7 with the edge leg whole (X15), 1 with it cut (X16) and 0 on X17's
+       frozen level (the ECO level not run); the cut
+       pieces further up end in repeater inputs, which the count does not
+       judge
    * - R20
      - The two timing readings differed by more than crosstalk (share 1.15
        on designs with clock gates, fitted hold terms above 1.2 V).
@@ -318,18 +328,19 @@ The Status column says whether each covering test or run has been run.
        the quiet and plain readings differ); runs/crosstalk-0.rst, one path
        in both readings
      - run: equal to the fourth decimal in every session of both levels, on
-       release 1.1 and on trial X6
+       release 1.1 and on trials X6 and X17
    * - R21
      - Spacing on clock nets before repair stops the repair.
      - medium
      - Spacing after the last repair round, or through the detailed
        router's options that the routed repair passes on; a trial decides.
-     - runs/crosstalk-1.rst, trial X6
+     - runs/crosstalk-1.rst, trial X6; runs/crosstalk-2.rst, trial X11
      - partly run: spacing on signal runs into the SRAMs after the last
-       repair round routed clean and cut the victims (X2, X6); no upper
-       clock-tree net was given spacing, none being a counted victim; the
-       router-options way was not tried; the global router dropped the rule
-       on 916 of 1,592 nets
+       repair round routed clean and cut the victims (X2, X6), but with the
+       cut runs inside the lane bands it stopped the detailed router at
+       20,058 violations (runs/crosstalk-2.rst, X11), and the kept flow has
+       no spacing step; no upper clock-tree net was given spacing, none
+       being a counted victim; the router-options way was not tried
    * - R22
      - The victim count came from a sampled extraction.
      - medium
@@ -337,4 +348,4 @@ The Status column says whether each covering test or run has been run.
        on each level's final database.
      - ``make crosstalk``, ``make crosstalk_eco``
      - run: exact counts 156 and 154 on release 1.1 (the sampled ones were
-       180 and 172), 1 and 1 on trial X6
+       180 and 172), 1 and 1 on trial X6, 0 and 0 on trial X17

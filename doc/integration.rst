@@ -341,40 +341,43 @@ Crosstalk
 
 Release 1.2 analyses crosstalk on the block's routed wires with the layout
 tool's model (``make crosstalk``, ``make crosstalk_eco``; the README says
-what it covers). It is not a sign-off check. Figures of its layout so far
-(runs/crosstalk-1.rst, trial X6, not released), against release 1.1
+what it covers). It is not a sign-off check. Figures of release 1.2's
+layout (runs/crosstalk-2.rst, trial X17), against release 1.1
 (runs/crosstalk-0.rst):
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Frozen, X6 (release 1.1)
-     - ECO, X6 (release 1.1)
+     - Frozen, X17 (release 1.1)
+     - ECO, X17 (release 1.1)
    * - nets into SRAM pins that neighbours could flip
-     - 1 (156)
-     - 1 (154)
+     - 0 (156)
+     - 0 (154)
    * - setup at ss, func, with crosstalk
-     - -1.879 ns (-6.103)
-     - -2.178 ns (-6.551)
+     - +0.399 ns (-6.103)
+     - -0.236 ns, 5 ends (-6.551)
    * - hold with crosstalk, worst corner (ff)
-     - +0.044 ns (-0.041)
-     - +0.078 ns (-0.042)
+     - +0.013 ns (-0.041)
+     - +0.007 ns (-0.042)
+   * - clk_core insertion delay / skew at ss, with and without crosstalk
+     - 3.982 / 0.690 ns
+     - 4.229 / 0.785 ns
 
-The worst setup misses with crosstalk are on long nets inside the block
-(coefficient read data, coefficient words to the lanes, slot data); the
-block's port paths were not read apart from them.
+The ECO level's setup misses with crosstalk are inside the block; the
+block's port paths were not read apart from them. Hold with crosstalk at
+ff is the closest margin at both levels.
 
 The FFT engine abuts both edges of the notch. The router keeps a block
 wire's centre line at least 0.51 um off the die's edge (0.690 um on the
-west-facing edge, met3, and 0.510 um on the south-facing edge, met2, on the
-frozen level of X6): about half a spacing between a wire's edge and the
-boundary, so the engine's wires along its own edge sit within one or two
-tracks of the block's. ``scripts/notch_nets.py`` lists the block's nets
-with wire within 2 um of either edge: 77 along the west-facing edge and 24
-along the south-facing edge on that layout, the longest 752.8 um of met1 at
-0.85 um (net10783, south-facing edge) and 519.1 um of met4 at 1.10 um
-(net2655, west-facing edge). The top should keep its own wires one track
+west-facing edge and 0.510 um on the south-facing edge, net10620 on met1 and
+met2, on the frozen level of X17): about half a spacing between a wire's
+edge and the boundary, so the engine's wires along its own edge sit within
+one or two tracks of the block's. ``scripts/notch_nets.py`` lists the
+block's nets with wire within 2 um of either edge: 79 along the west-facing
+edge and 27 along the south-facing edge on that layout, the longest 806.3 um
+of met3 at 1.12 um (net3471, south-facing edge) and 363.5 um of met4 at 1.10
+um (net2655, west-facing edge). The top should keep its own wires one track
 further off the notch edges, or time these nets with the engine's wires in
 a flat extraction. The ECO level's nets along the edges were not listed.
 
