@@ -155,13 +155,13 @@ that corner's Liberty loaded, so the fast view keeps the fast corner's
 delays: chn_valid's clock-to-output arc starts at 1.582 ns in the fast view
 of the frozen level, against 4.458 ns in the slow one.
 
-Release 1.2 is in progress and not released. On its layout so far
-(runs/crosstalk-1.rst, trial X6) the frozen level's views give clk_core
-3.092 to 3.835 ns at ss, 1.719 to 2.114 ns at tt and 1.127 to 1.366 ns at
-ff, and clk_reg 1.260 to 1.317, 0.711 to 0.748 and 0.484 to 0.509 ns; the
-ECO level's views of that layout were not read for this note. Its stage
-reports give the ECO level's clk_core 4.360 ns at ss at the latest register,
-0.2 ns later than release 1.1's.
+Release 1.2 is not released. On its layout (runs/crosstalk-2.rst, trial
+X17, the layout of run signoff-4) the project's clock check gives the latest
+clk_core arrival at ss as 3.982 ns frozen and 4.229 ns after the ECO,
+against 3.986 and 4.155 ns in release 1.1, and 1.444 and 1.510 ns at ff;
+sign-off's mean clk_core arrival at ss is 3.608 ns frozen (3.620 ns in
+release 1.1). Release 1.2's views were written by signoff-4 but their
+ranges were not read for this note.
 
 A top balanced to release 1.0 must be balanced again for release 1.1. Its
 clk_core arrives about 2.1 ns earlier at ss in the views, and the swing of

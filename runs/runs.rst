@@ -215,6 +215,29 @@ macros over the L-shaped core.
      - 0 router violations
      - 1,014,855 / 1,041,071
      - 53.3% / 53.7%
+   * - crosstalk-2 X17 (both levels)
+     - 09b41b9 (flow of 2d0e704)
+     - final database at both levels; crosstalk analysis and sign-off's
+       power and electrical checks alone
+     - +1.356 / +1.050 plain, +0.399 / -0.236 with crosstalk (the layout
+       tool's reading at ss)
+     - 0 plain
+     - +0.088 / +0.087 plain, +0.013 / +0.007 with crosstalk (ff, layout
+       tool)
+     - not recorded
+     - 0 router violations
+     - as signoff-4
+     - as signoff-4
+   * - signoff-4
+     - 09b41b9 (flow of 9722c3a)
+     - clean-checkout ``make signoff``, both levels (runs/release-1.2.rst)
+     - +1.345 / +0.986
+     - 0
+     - +0.090 / +0.078
+     - not recorded
+     - 0 / 0
+     - 1,028,794 / 1,058,069
+     - 53.5% / 53.9%
 
 Records:
 
@@ -249,6 +272,11 @@ Records:
   without crosstalk, and the trials taken back on that layout
 - crosstalk-1.rst, the trials of release 1.2's crosstalk repair, the ECO
   taken again on the kept one, and the repeaters' power by class
+- crosstalk-2.rst, why X6's cut pieces were long, the trials that cut the
+  runs along the router's way without spacing, the kept one (X17) at both
+  levels, its repeaters' power by class and the leaf sizing trial
+- release-1.2.rst, the clean-checkout sign-off of release 1.2 (signoff-4),
+  not released
 
-The pictures of release 1.1's two levels, drawn from their GDS, are in
-images/. Short report excerpts stand in the records themselves.
+The pictures of release 1.2's two levels (signoff-4, not released), drawn
+from their GDS, are in images/. Short report excerpts stand in the records themselves.
