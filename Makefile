@@ -21,7 +21,7 @@ CTS_SETTINGS = $(COMMON_SETTINGS) $(FLOW_SDC_FILES) flow/cts.mk flow/pre_cts.tcl
   flow/clock_tree.tcl flow/clock_balance.tcl flow/fanout_trees.tcl flow/geometry.tcl flow/cts.tcl \
   flow/crosstalk_split.tcl
 ROUTE_SETTINGS = $(COMMON_SETTINGS) flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl flow/leaf_sizing.tcl \
-  flow/post_detail_route.tcl flow/tie_padding.tcl tools/routed_repair.tcl tools/crosstalk_aim.tcl tools/crosstalk_aim_off.tcl
+  flow/post_detail_route.tcl flow/power_recovery.tcl flow/tie_padding.tcl tools/routed_repair.tcl tools/crosstalk_aim.tcl tools/crosstalk_aim_off.tcl
 
 .PHONY: all synth floorplan place cts route clock_arrivals crosstalk final views views_eco pin_order pin_order_eco pin_order_compare pin_order_handoff pin_order_handoff_bad picture layout_picture layout_picture_eco check_floorplan check_floorplan_routed \
   check_floorplan_bad FORCE
