@@ -14,8 +14,16 @@ source [file join [file dirname [info script]] crosstalk_aim.tcl]
 # RSZ-9967): at 0.01 ns the frozen level's hold with crosstalk at ff read
 # +0.034 ns in one trial and -0.044 ns in the next (runs/crosstalk-2.rst,
 # trials X15 and X16), and the ECO's rounds were taken back.
+# Hold repair pads only the ends that miss the margin (-hold_missed_only in
+# laypnr's repair_timing -hold): by default it also keeps slack in hand at
+# ends that meet it, and one round put in 775 hold buffers for 68 ends of the
+# frozen level (runs/crosstalk-3.rst, trial X21). With the setting the
+# frozen level's routed repair put in 38 and the ECO's 179, in place of 756
+# and 636, for 0.48 mW less on the ECO level's workload; hold with crosstalk
+# at ff then read +0.064 ns frozen and +0.079 ns on the ECO level (trial X24).
 repair_routed_timing -rounds 3 -more_rounds -hold_margin 0.05 -skip_antennas \
   -extract_args [list -ext_model_file $::env(ECO_RC_RULES)] \
+  -hold_args [list -hold_missed_only] \
   -design_args [list -slew_margin 10 -cap_margin 10] \
   -route_args $::env(ECO_ROUTE_ARGS)
 source [file join [file dirname [info script]] crosstalk_aim_off.tcl]
