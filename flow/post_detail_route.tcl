@@ -1,8 +1,7 @@
-# LEAF BUFFERS AND POWER RECOVERY
+# LEAF BUFFERS
 
 # The leaf buffers are sized once more on the extracted routes at the slow
-# corner, cells with over 1 ns of setup slack take smaller sizes
-# (power_recovery.tcl), and the nets of all that change are routed again.
+# corner, and the nets of those that change are routed again.
 source [file join [file dirname [info script]] leaf_sizing.tcl]
 global_route -start_incremental
 extract_parasitics -ext_model_file $::env(ROUTED_RC_RULES)
@@ -42,9 +41,31 @@ source $::env(ROUTED_REPAIR_TCL)
 
 # ANTENNAS
 
+# The clock tree's nets are closed to repair, and a closed net gets no
+# diode. A tree net's wires can still break the antenna rule after the
+# repair's rounds (clock_branch_6_0_out at a tap's pad, ratio 562 against
+# 400 on met3, in runs/crosstalk-3.rst, trial X24), so the tree's nets are
+# opened for the diodes alone and closed again.
+proc open_tree_nets {} {
+  set opened {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isDoNotTouch] || [$net isSpecial]} { continue }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match clock_* [[$iterm getInst] getName]]} {
+        $net setDoNotTouch 0
+        lappend opened $net
+        break
+      }
+    }
+  }
+  return $opened
+}
+
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 3} {
+  set opened [open_tree_nets]
   repair_antennas sky130_fd_sc_hd__diode_2 -diode_only
+  foreach net $opened { $net setDoNotTouch 1 }
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
   incr antenna_rounds
 }
