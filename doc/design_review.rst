@@ -288,17 +288,20 @@ The Status column says whether each covering test or run has been run.
      - Cost measured by class of pin from instance power on the ECO level;
        recovery at the leaves' sizes and the routed repair's area recovery
        above 1 ns of slack; the ECO may change its repair settings for it.
-     - sign-off's power check on the ECO level; runs/crosstalk-1.rst and
-       runs/crosstalk-2.rst, cost by class
-     - missed: the 2,733 repeaters of the kept cut take 0.504 mW on the
-       ECO level's workload (0.437 mW of it slot write data;
-       runs/crosstalk-2.rst, trial X17), but the ECO level reads 271.05 mW
-       (263.34 mW frozen; 269.10 and 261.93 mW in release 1.1). The kit
-       update alone adds about 7.1 mW. The area recovery did nothing
-       (runs/crosstalk-1.rst, trials X7 to X9), a lower hold margin of the
-       repairs saved nothing measurable (X15), and a higher slew target for
-       the leaves' sizes (trial X18) saved 0.78 mW but put ECO clock pins
-       at 161.87 ps against the 150 ps limit
+     - sign-off's power check on the ECO level; runs/crosstalk-1.rst,
+       runs/crosstalk-2.rst and runs/crosstalk-3.rst, cost by class
+     - met on the trial build and in run signoff-5 (runs/release-1.2.rst):
+       269.89 mW on the ECO level and 262.51 mW frozen (runs/crosstalk-3.rst,
+       trial X24; 271.05 and 263.34 mW in X17). Against release 1.1 rebuilt
+       beside it, X17's ECO level paid 0.57 mW in slew buffers, 0.50 mW in
+       the 2,733 repeaters (0.44 mW of it slot write data), 0.37 mW in hold
+       cells and 0.17 mW in timing buffers. Recovered: leaves sized to 0.20
+       ns at ss (0.175 ns where they clock registers fixed at SRAM pins or
+       ports) and free to go back up on the extracted routes, 0.64 mW; hold
+       repair padding only the ends that miss its margin, in the routed and
+       ECO repairs, 0.34 mW of hold cells; recovery of 462 cells with over
+       1 ns of setup slack, 0.16 mW. ECO clock pin slew 142.41 ps of 150.
+       The tool's own area recovery did nothing (X7 to X9)
    * - R19
      - A repeater at the SRAM pin leaves the coupled run and its driver as
        they were.
@@ -308,14 +311,15 @@ The Status column says whether each covering test or run has been run.
      - the exact-extraction victim list and count at both levels
        (runs/crosstalk-0.rst, runs/crosstalk-1.rst, runs/crosstalk-2.rst)
      - partly run: 156 to 0 victims frozen and 154 to 0 on the ECO level (trial
-       X17 of runs/crosstalk-2.rst); the tool's cure of a buffer beside the
+       X17 of runs/crosstalk-2.rst; 0 and 0 on trial X24 of
+       runs/crosstalk-3.rst); the tool's cure of a buffer beside the
        pin is turned off. The cut follows the router's way through the
        channels, with a repeater at each corner and the leg along the
        macro's edge in pieces of at most 160 um. The tool counts nets into
        the SRAM pins; with the repeaters just off the pins taken out in a
        trial, so that the run before each counts at the pin, the count was
        7 with the edge leg whole (X15), 1 with it cut (X16) and 0 on X17's
-       frozen level (the ECO level not run); the cut
+       frozen level (the ECO level and trial X24 not run); the cut
        pieces further up end in repeater inputs, which the count does not
        judge
    * - R20
@@ -328,7 +332,7 @@ The Status column says whether each covering test or run has been run.
        the quiet and plain readings differ); runs/crosstalk-0.rst, one path
        in both readings
      - run: equal to the fourth decimal in every session of both levels, on
-       release 1.1 and on trials X6 and X17
+       release 1.1 and on trials X6, X17 and X24
    * - R21
      - Spacing on clock nets before repair stops the repair.
      - medium
@@ -348,4 +352,4 @@ The Status column says whether each covering test or run has been run.
        on each level's final database.
      - ``make crosstalk``, ``make crosstalk_eco``
      - run: exact counts 156 and 154 on release 1.1 (the sampled ones were
-       180 and 172), 1 and 1 on trial X6, 0 and 0 on trial X17
+       180 and 172), 1 and 1 on trial X6, 0 and 0 on trials X17 and X24

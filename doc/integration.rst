@@ -155,13 +155,11 @@ that corner's Liberty loaded, so the fast view keeps the fast corner's
 delays: chn_valid's clock-to-output arc starts at 1.582 ns in the fast view
 of the frozen level, against 4.458 ns in the slow one.
 
-Release 1.2 is not released. On its layout (runs/crosstalk-2.rst, trial
-X17, the layout of run signoff-4) the project's clock check gives the latest
-clk_core arrival at ss as 3.982 ns frozen and 4.229 ns after the ECO,
-against 3.986 and 4.155 ns in release 1.1, and 1.444 and 1.510 ns at ff;
-sign-off's mean clk_core arrival at ss is 3.608 ns frozen (3.620 ns in
-release 1.1). Release 1.2's views were written by signoff-4 but their
-ranges were not read for this note.
+On release 1.2's layout (runs/crosstalk-3.rst, trial X25, the layout of run
+signoff-5) the project's clock check gives the latest clk_core arrival at ss
+as 3.991 ns frozen and 4.236 ns after the ECO, against 3.986 and 4.155 ns in
+release 1.1, and 1.447 and 1.506 ns at ff. Release 1.2's views are written
+by ``make signoff``, but their ranges were not read for this note.
 
 A top balanced to release 1.0 must be balanced again for release 1.1. Its
 clk_core arrives about 2.1 ns earlier at ss in the views, and the swing of
@@ -342,42 +340,44 @@ Crosstalk
 Release 1.2 analyses crosstalk on the block's routed wires with the layout
 tool's model (``make crosstalk``, ``make crosstalk_eco``; the README says
 what it covers). It is not a sign-off check. Figures of release 1.2's
-layout (runs/crosstalk-2.rst, trial X17), against release 1.1
+layout (runs/crosstalk-3.rst, trial X25), against release 1.1
 (runs/crosstalk-0.rst):
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Frozen, X17 (release 1.1)
-     - ECO, X17 (release 1.1)
+     - Frozen, X25 (release 1.1)
+     - ECO, X25 (release 1.1)
    * - nets into SRAM pins that neighbours could flip
      - 0 (156)
      - 0 (154)
    * - setup at ss, func, with crosstalk
-     - +0.399 ns (-6.103)
-     - -0.236 ns, 5 ends (-6.551)
+     - +0.114 ns (-6.103)
+     - +0.089 ns (-6.551)
    * - hold with crosstalk, worst corner (ff)
-     - +0.013 ns (-0.041)
-     - +0.007 ns (-0.042)
+     - +0.064 ns (-0.041)
+     - +0.079 ns (-0.042)
    * - clk_core insertion delay / skew at ss, with and without crosstalk
-     - 3.982 / 0.690 ns
-     - 4.229 / 0.785 ns
+     - 3.991 / 0.691 ns
+     - 4.236 / 0.804 ns
 
-The ECO level's setup misses with crosstalk are inside the block; the
-block's port paths were not read apart from them. Hold with crosstalk at
-ff is the closest margin at both levels.
+Setup with crosstalk at ss is the closest margin at both levels: crosstalk
+takes 1.241 ns frozen and 0.771 ns on the ECO level from the worst path's
+quiet slack. The block's port paths were not read apart from the rest.
 
 The FFT engine abuts both edges of the notch. The router keeps a block
 wire's centre line at least 0.51 um off the die's edge (0.690 um on the
-west-facing edge and 0.510 um on the south-facing edge, net10620 on met1 and
-met2, on the frozen level of X17): about half a spacing between a wire's
-edge and the boundary, so the engine's wires along its own edge sit within
-one or two tracks of the block's. ``scripts/notch_nets.py`` lists the
-block's nets with wire within 2 um of either edge: 79 along the west-facing
-edge and 27 along the south-facing edge on that layout, the longest 806.3 um
-of met3 at 1.12 um (net3471, south-facing edge) and 363.5 um of met4 at 1.10
-um (net2655, west-facing edge). The top should keep its own wires one track
-further off the notch edges, or time these nets with the engine's wires in
-a flat extraction. The ECO level's nets along the edges were not listed.
+west-facing edge and 0.510 um on the south-facing edge, net2577 on met1 and
+met2, on the frozen level of trial X25 of runs/crosstalk-3.rst, the flow of
+run signoff-5): about half a spacing between a wire's edge and the
+boundary, so the engine's wires along its own edge sit within one or two
+tracks of the block's. ``scripts/notch_nets.py`` lists the block's nets
+with wire within 2 um of either edge: 78 along the west-facing edge and 29
+along the south-facing edge on that layout (79 and 31 on its ECO level),
+the longest 659.0 um within 2 um (net2612, met2 and met4, at 1.10 um from
+the west-facing edge) and 533.6 um (net3471, met1, met3 and met4, at 1.12 um
+from the south-facing edge), the same nets on both levels. The top should
+keep its own wires one track further off the notch edges, or time these
+nets with the engine's wires in a flat extraction.
 

@@ -238,6 +238,18 @@ macros over the L-shaped core.
      - 0 / 0
      - 1,028,794 / 1,058,069
      - 53.5% / 53.9%
+   * - crosstalk-3 X24 (both levels)
+     - 09b41b9 (flow of 5e7249f)
+     - final database at both levels; crosstalk analysis and sign-off's
+       power, clocks, electrical and slack checks alone
+     - +1.417 / +0.862; +0.114 / +0.089 with crosstalk (the layout tool's
+       reading at ss)
+     - 0
+     - +0.089 / +0.085; +0.064 / +0.079 with crosstalk (ff, layout tool)
+     - not recorded
+     - 0 router violations
+     - as signoff-5
+     - as signoff-5
 
 Records:
 
@@ -275,8 +287,11 @@ Records:
 - crosstalk-2.rst, why X6's cut pieces were long, the trials that cut the
   runs along the router's way without spacing, the kept one (X17) at both
   levels, its repeaters' power by class and the leaf sizing trial
-- release-1.2.rst, the clean-checkout sign-off of release 1.2 (signoff-4),
-  not released
+- crosstalk-3.rst, where the ECO level's power over release 1.1 went, the
+  trials that brought it under the goal (power recovery, leaf sizes, the
+  repairs' hold setting) and the kept one (X24) at both levels
+- release-1.2.rst, the clean-checkout sign-offs of release 1.2 (signoff-4,
+  not released, and signoff-5)
 
 The pictures of release 1.2's two levels (signoff-4, not released), drawn
 from their GDS, are in images/. Short report excerpts stand in the records themselves.
