@@ -293,5 +293,5 @@ Records:
 - release-1.2.rst, the clean-checkout sign-offs of release 1.2 (signoff-4,
   not released, and signoff-5)
 
-The pictures of release 1.2's two levels (signoff-4, not released), drawn
+The pictures of release 1.2's two levels (signoff-5), drawn
 from their GDS, are in images/. Short report excerpts stand in the records themselves.
