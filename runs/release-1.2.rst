@@ -1,5 +1,5 @@
 Release 1.2: crosstalk at both levels
-====================================
+=====================================
 
 Release 1.2 holds the RTL of route-5 (frozen at 09b41b9), release 1.1's
 clk_core tree with its leaves sized again, the crosstalk repair of
