@@ -21,8 +21,23 @@ source [file join [file dirname [info script]] crosstalk_aim.tcl]
 # frozen level's routed repair put in 38 and the ECO's 179, in place of 756
 # and 636, for 0.48 mW less on the ECO level's workload; hold with crosstalk
 # at ff then read +0.064 ns frozen and +0.079 ns on the ECO level (trial X24).
-repair_routed_timing -rounds 3 -more_rounds -hold_margin 0.05 -skip_antennas \
-  -extract_args [list -ext_model_file $::env(ECO_RC_RULES)] \
+# Extraction prices every net exactly and keeps its couplings by pairs of
+# nets (-exact -pairs), as the crosstalk analysis does (tools/crosstalk.tcl).
+# By default laypnr prices exactly only the nets near the worst slack and a
+# sample, and counts the others' couplings as ground: on the ECO level's last
+# failing end (u_registers.access_read_data[31], from a coefficient bank's
+# access word over 5.3 mm of wire that goes round, detour 1.38) the repair
+# read -0.566 ns where the analysis read -0.231 ns, and it judged its rounds
+# by that reading (runs/crosstalk-4.rst, trial X26).
+# -all_gains keeps a round for any gain and, at the end of a narrow miss,
+# routes late nets that go round a shorter way; without it round 3 was undone
+# for too little gain (laypnr's RCX-0912) and the end stayed at -0.250 ns
+# with crosstalk (run signoff-5). With both settings two passes of new ways
+# for late nets ran and the analysis read +0.088 ns, with the clock tree's
+# cells and connections unchanged, 269.90 mW on the workload and 141.7 ps of
+# clock pin slew (trial X27).
+repair_routed_timing -rounds 3 -more_rounds -all_gains -hold_margin 0.05 -skip_antennas \
+  -extract_args [list -exact -pairs -ext_model_file $::env(ECO_RC_RULES)] \
   -hold_args [list -hold_missed_only] \
   -design_args [list -slew_margin 10 -cap_margin 10] \
   -route_args $::env(ECO_ROUTE_ARGS)
