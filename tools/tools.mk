@@ -49,6 +49,12 @@ ARRIVALS_COMMAND = $(LAYOUT) -threads $(THREADS) -exit flow/clock_arrivals.tcl
 # and its count of nets into blocks that switching neighbours could flip.
 CROSSTALK_COMMAND = $(LAYOUT) -threads $(THREADS) -exit tools/crosstalk.tcl
 CROSSTALK_FILES = tools/crosstalk.tcl
+# The analysis's summary and judgement, read from the layout tool's logs.
+CROSSTALK_REPORT = python3 tools/crosstalk_report.py
+# The same count with the crosstalk repeaters at the SRAM pins taken out in
+# the session, and its judgement.
+CROSSTALK_THROUGH_COMMAND = $(LAYOUT) -threads $(THREADS) -exit tools/crosstalk_through.tcl
+CROSSTALK_THROUGH_REPORT = python3 tools/crosstalk_through.py
 
 # Excerpts of the layout tool's logs: run time of each stage, global-route
 # overflow, diodes, and the router's violations and antenna checks.
