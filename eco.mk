@@ -82,13 +82,16 @@ ECO_FINAL_STEP = cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && $(
   && mkdir -p $(ECO_FINAL_DIR) \
   && STAGE_ODB=$(ECO_RESULTS)/6_final.odb STAGE_DEF=$(ECO_FINAL_DEF) $(WRITE_DEF_COMMAND) > /dev/null
 
+# The ECO step empties the ECO's results and reports, so the final and GDS
+# steps also run again whenever it ran (its stamp among their inputs), even if
+# it reproduced its database to the bit.
 $(STAMPS)/eco_final.sha256: $(STAMPS)/eco.sha256 FORCE
-	$(call if_changed,eco_final,$(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc $(ECO_KIT_FILES),$(ECO_FINAL_STEP))
+	$(call if_changed,eco_final,$(STAMPS)/eco.sha256 $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc $(ECO_KIT_FILES),$(ECO_FINAL_STEP))
 
 ECO_GDS_STEP = $(ECO_ORFS_COMMAND) do-gds && $(GDS_PIN_COMMAND) --top impatiens_pfb $(ECO_RESULTS)/6_final.gds $(ECO_FINAL_GDS)
 
 $(STAMPS)/eco_gds.sha256: $(STAMPS)/eco_final.sha256 FORCE
-	$(call if_changed,eco_gds,$(ECO_RESULTS)/6_final.odb $(ECO_FINAL_DEF) scripts/gds_pins.py,$(ECO_GDS_STEP))
+	$(call if_changed,eco_gds,$(STAMPS)/eco.sha256 $(ECO_RESULTS)/6_final.odb $(ECO_FINAL_DEF) scripts/gds_pins.py,$(ECO_GDS_STEP))
 
 eco: $(STAMPS)/eco_gds.sha256
 
