@@ -23,7 +23,7 @@ CTS_SETTINGS = $(COMMON_SETTINGS) $(FLOW_SDC_FILES) flow/cts.mk flow/pre_cts.tcl
 ROUTE_SETTINGS = $(COMMON_SETTINGS) flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl flow/leaf_sizing.tcl \
   flow/post_detail_route.tcl flow/power_recovery.tcl flow/tie_padding.tcl tools/routed_repair.tcl tools/crosstalk_aim.tcl tools/crosstalk_aim_off.tcl
 
-.PHONY: all synth floorplan place cts route clock_arrivals crosstalk final views views_eco pin_order pin_order_eco pin_order_compare pin_order_handoff pin_order_handoff_bad picture layout_picture layout_picture_eco check_floorplan check_floorplan_routed \
+.PHONY: all synth floorplan place cts route clock_arrivals crosstalk crosstalk_through crosstalk_through_bad final views views_eco pin_order pin_order_eco pin_order_compare pin_order_handoff pin_order_handoff_bad picture layout_picture layout_picture_eco check_floorplan check_floorplan_routed \
   check_floorplan_bad FORCE
 
 all: place picture check_floorplan
@@ -199,7 +199,7 @@ clock_arrivals: route
 # hold at the slow corner and hold at the fast one (setup read there too), in
 # the functional and the scan shift mode, one corner and mode a session. The
 # session at the slow corner in the functional mode also counts the nets into
-# SRAM pins that switching neighbours could flip. scripts/crosstalk_report.py
+# SRAM pins that switching neighbours could flip. tools/crosstalk_report.py
 # fails on a victim, on negative slack with crosstalk that signoff/pending
 # does not list, on readings that differ by more than crosstalk, and on a
 # session that did not finish.
@@ -214,12 +214,44 @@ crosstalk_run = rm -rf $(1) && mkdir -p $(1) \
   && $(call crosstalk_session,$(1),$(2),$(3),$(4),$(7),slow,scan_shift,0) \
   && $(call crosstalk_session,$(1),$(2),$(5),$(6),$(7),fast,func,0) \
   && $(call crosstalk_session,$(1),$(2),$(5),$(6),$(7),fast,scan_shift,0) \
-  && python3 scripts/crosstalk_report.py --level $(8) --pending signoff/pending --count $(1)/slow_func \
+  && $(CROSSTALK_REPORT) --level $(8) --pending signoff/pending --count $(1)/slow_func \
        $(addprefix $(1)/,$(XT_SESSIONS)) > $(1)/summary.txt; status=$$?; cat $(1)/summary.txt; exit $$status
 
 crosstalk: $(STAMPS)/6_report.sha256
 	$(call crosstalk_run,$(REPORTS)/crosstalk,$(RESULTS)/6_final.odb,$(CORNER_LIB_slow),$(CORNER_RC_slow),\
 	  $(CORNER_LIB_fast),$(CORNER_RC_fast),$(FLOW_HOME)/platforms/sky130hd/setRC.tcl,frozen)
+
+# The victim count through the repeaters at the SRAM pins: the count above
+# judges nets that end in SRAM pins, and a repeater beside a pin would take
+# its net off that count while the coupled run before it stays. The session
+# takes the crosstalk repeaters that drive SRAM pins out, routes the touched
+# nets again and counts at the slow corner in the functional mode; the
+# database is not written. tools/crosstalk_through.py fails on a victim that
+# signoff/pending does not list, on router violations and on a session that
+# did not finish. The bad input is the frozen layout with every crosstalk
+# repeater taken out, the repair left out: the check must fail on victims.
+# $(1) folder, $(2) database, $(3) slow Liberty, $(4) slow rules, $(5) layer RC script, $(6) level,
+# $(7) pins (the repeaters at the SRAM pins) or all (every crosstalk repeater)
+crosstalk_through_run = rm -rf $(1) && mkdir -p $(1) \
+  && { XT_ODB=$(strip $(2)) XT_LIBS="$(strip $(3)) $(SRAM_LIB)" XT_RC_RULES=$(strip $(4)) XT_SETRC=$(strip $(5)) \
+       XT_SDC=constraints/impatiens_pfb_func.sdc XT_THROUGH=$(strip $(7)) \
+       $(CROSSTALK_THROUGH_COMMAND) > $(1)/session.log 2>&1 || { tail -20 $(1)/session.log; exit 1; }; } \
+  && $(CROSSTALK_THROUGH_REPORT) --level $(strip $(6)) --pending signoff/pending $(1)/session.log > $(1)/summary.txt; \
+  status=$$?; cat $(1)/summary.txt; exit $$status
+
+crosstalk_through: $(STAMPS)/6_report.sha256
+	$(call crosstalk_through_run,$(REPORTS)/crosstalk_through,$(RESULTS)/6_final.odb,$(CORNER_LIB_slow),\
+	  $(CORNER_RC_slow),$(FLOW_HOME)/platforms/sky130hd/setRC.tcl,frozen,pins)
+
+crosstalk_through_bad: $(STAMPS)/6_report.sha256
+	@if ( $(call crosstalk_through_run,$(REPORTS)/crosstalk_through_bad,$(RESULTS)/6_final.odb,$(CORNER_LIB_slow),\
+	  $(CORNER_RC_slow),$(FLOW_HOME)/platforms/sky130hd/setRC.tcl,frozen,all) ); then \
+	  echo "crosstalk_through passed the frozen layout without its crosstalk repeaters"; exit 1; \
+	elif grep -q '^FAIL: victims' $(REPORTS)/crosstalk_through_bad/summary.txt; then \
+	  echo "crosstalk_through rejected the frozen layout without its crosstalk repeaters, as it must"; \
+	else \
+	  echo "crosstalk_through failed the bad input for another reason than victims"; exit 1; \
+	fi
 
 # FINAL DATABASE, DEF AND GDS
 

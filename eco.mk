@@ -12,7 +12,7 @@ ECO_SIGNOFF_CONFIG = signoff/impatiens_pfb_eco.toml
 KIT_PLATFORM = $(FLOW_HOME)/platforms/sky130hd
 
 .PHONY: kit_update check_kit_update check_kit_update_bad eco eco_banned eco_banned_bad check_floorplan_eco \
-  check_floorplan_eco_bad eco_stage_checks eco_early check_clocks_eco clock_arrivals_eco crosstalk_eco eco_ci eco_signoff
+  check_floorplan_eco_bad eco_stage_checks eco_early check_clocks_eco clock_arrivals_eco crosstalk_eco crosstalk_through_eco eco_ci eco_signoff
 
 # UPDATED KIT
 
@@ -175,11 +175,17 @@ crosstalk_eco: $(STAMPS)/eco_final.sha256
 	$(call crosstalk_run,$(ECO_REPORTS)/crosstalk,$(ECO_RESULTS)/6_final.odb,$(ECO_LIB_slow),$(ECO_RC_slow),\
 	  $(ECO_LIB_fast),$(ECO_RC_fast),$(ECO_KIT)/setRC.tcl,eco)
 
+# The victim count through the repeaters at the SRAM pins (Makefile,
+# crosstalk_through) on the ECO's final database.
+crosstalk_through_eco: $(STAMPS)/eco_final.sha256
+	$(call crosstalk_through_run,$(ECO_REPORTS)/crosstalk_through,$(ECO_RESULTS)/6_final.odb,$(ECO_LIB_slow),\
+	  $(ECO_RC_slow),$(ECO_KIT)/setRC.tcl,eco,pins)
+
 eco_early: $(STAMPS)/eco_final.sha256
 	signoff run $(ECO_SIGNOFF_CONFIG) --early $(ECO_FINAL_DEF) --out build/signoff/early_eco
 
 # CI: the ECO level through its routed stage
 eco_ci: kit_update check_kit_update check_kit_update_bad eco_banned eco_banned_bad check_floorplan_eco check_floorplan_eco_bad \
   eco_stage_checks check_clocks_eco eco_early equivalence_eco equivalence_eco_frozen equivalence_eco_frozen_bad \
-  crosstalk crosstalk_eco
+  crosstalk crosstalk_eco crosstalk_through crosstalk_through_eco
 	$(MAKE) --no-print-directory SCAN_DIR=build/scan_eco SCAN_STAGE=eco SCAN_SOURCE=$(ECO_RESULTS)/6_final.odb scan_shift_sim
