@@ -194,7 +194,7 @@ Trials on this layout, each taken back
      - the routed repair (3 rounds) with the crosstalk model on
      - 156 (setup -6.29 ns)
      - rejected alone: its round was undone, and it leaves misses of over a
-       tenth of the period ("out of reach")
+       tenth of the period, which it names out of its reach
 
 Not read: where the victims run against the global route's overflow (the
 congestion report of release 1.1 was not compared with the runs of the

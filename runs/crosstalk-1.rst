@@ -90,7 +90,7 @@ Trials
        10%. Not kept
 
 The spacing: the global router dropped the rule on 916 of the 1,592 nets
-(GRT-0273, "to reduce congestion") in the frozen flow and on 42 more nets in
+(for congestion, by its warnings) in the frozen flow and on 42 more nets in
 the ECO's reroute, so about 676 nets carry twice the spacing. The detailed
 router closed with 0 violations and 0 antenna violations after the spacing,
 and the diode rounds that follow had nothing to repair.
@@ -125,7 +125,7 @@ X6 at both levels
    * - setup at ff, func: crosstalk / quiet
      - +2.821 / +3.077 ns
      - +2.638 / +3.061 ns
-   * - nets thrown further than sign-off lets pass (RCX-0949)
+   * - nets thrown further than sign-off lets pass (the layout tool's warning)
      - 746
      - 718
    * - nets ahead of set or reset pins that could be flipped
