@@ -309,19 +309,23 @@ The Status column says whether each covering test or run has been run.
      - The run is cut where it enters the channel on the driver's side and
        along it; a net counts as a victim through its repeaters.
      - the exact-extraction victim list and count at both levels
-       (runs/crosstalk-0.rst, runs/crosstalk-1.rst, runs/crosstalk-2.rst)
+       (runs/crosstalk-0.rst, runs/crosstalk-1.rst, runs/crosstalk-2.rst);
+       ``make crosstalk_through`` and ``make crosstalk_through_eco``, the
+       count with the repeaters at the SRAM pins taken out
+       (runs/crosstalk-4.rst, runs/release-1.2.rst)
      - partly run: 156 to 0 victims frozen and 154 to 0 on the ECO level (trial
-       X17 of runs/crosstalk-2.rst; 0 and 0 on trial X24 of
-       runs/crosstalk-3.rst); the tool's cure of a buffer beside the
+       X17 of runs/crosstalk-2.rst; 0 and 0 in runs signoff-5 and
+       signoff-6); the tool's cure of a buffer beside the
        pin is turned off. The cut follows the router's way through the
        channels, with a repeater at each corner and the leg along the
        macro's edge in pieces of at most 160 um. The tool counts nets into
-       the SRAM pins; with the repeaters just off the pins taken out in a
-       trial, so that the run before each counts at the pin, the count was
-       7 with the edge leg whole (X15), 1 with it cut (X16) and 0 on X17's
-       frozen level (the ECO level and trial X24 not run); the cut
-       pieces further up end in repeater inputs, which the count does not
-       judge
+       the SRAM pins; with the repeaters just off the pins taken out, so
+       that the run before each counts at the pin, the count was 7 with the
+       edge leg whole (X15), 1 with it cut (X16), and 0 at both levels of
+       the final layouts (442 repeaters out; make targets run in CI and
+       ``make signoff``). With all 2,733 crosstalk repeaters out the frozen
+       level counts 123, and the check fails as it must. The cut pieces
+       further up end in repeater inputs, which neither count judges
    * - R20
      - The two timing readings differed by more than crosstalk (share 1.15
        on designs with clock gates, fitted hold terms above 1.2 V).

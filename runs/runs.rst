@@ -250,6 +250,30 @@ macros over the L-shaped core.
      - 0 router violations
      - as signoff-5
      - as signoff-5
+   * - signoff-5
+     - 09b41b9 (flow of 4e213ca)
+     - clean-checkout ``make signoff``, both levels, the ECO level finished
+       from 39f8dc2 (runs/release-1.2.rst)
+     - +1.417 / +0.865; +0.114 / -0.250 with crosstalk (the layout tool's
+       reading at ss)
+     - 0
+     - +0.089 / +0.086; +0.064 / +0.078 with crosstalk (ff, layout tool)
+     - not recorded
+     - 0 / 0
+     - 1,021,392 / 1,047,378
+     - 53.4% / 53.8%
+   * - crosstalk-4 X27 (ECO level)
+     - 09b41b9 (flow of a3f98ef)
+     - the ECO level taken again on signoff-5's frozen database; crosstalk
+       analysis and sign-off's power and clocks checks alone
+     - ECO: +0.853 plain, +0.088 with crosstalk (the layout tool's
+       reading at ss); sign-off's slack in signoff-6
+     - 0 plain
+     - ECO: +0.085 plain, +0.078 with crosstalk (ff, layout tool)
+     - not recorded
+     - 0 router violations
+     - as signoff-6
+     - as signoff-6
 
 Records:
 
@@ -290,8 +314,11 @@ Records:
 - crosstalk-3.rst, where the ECO level's power over release 1.1 went, the
   trials that brought it under the goal (power recovery, leaf sizes, the
   repairs' hold setting) and the kept one (X24) at both levels
+- crosstalk-4.rst, the ECO level's last setup path with crosstalk, the
+  trials of the ECO's repair settings that closed it (X26, X27), and the
+  victim count through the repeaters at the SRAM pins
 - release-1.2.rst, the clean-checkout sign-offs of release 1.2 (signoff-4,
-  not released, and signoff-5)
+  not released, signoff-5 and signoff-6) and its release runs
 
 The pictures of release 1.2's two levels (signoff-5), drawn
 from their GDS, are in images/. Short report excerpts stand in the records themselves.
