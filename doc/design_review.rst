@@ -290,9 +290,11 @@ The Status column says whether each covering test or run has been run.
        above 1 ns of slack; the ECO may change its repair settings for it.
      - sign-off's power check on the ECO level; runs/crosstalk-1.rst,
        runs/crosstalk-2.rst and runs/crosstalk-3.rst, cost by class
-     - met on the trial build and in run signoff-5 (runs/release-1.2.rst):
-       269.89 mW on the ECO level and 262.51 mW frozen (runs/crosstalk-3.rst,
-       trial X24; 271.05 and 263.34 mW in X17). Against release 1.1 rebuilt
+     - met on the trial build and in runs signoff-5 and signoff-6
+       (runs/release-1.2.rst): 269.90 mW on the ECO level and 262.51 mW
+       frozen (269.89 mW in trial X24 of runs/crosstalk-3.rst; 271.05 and
+       263.34 mW in X17). The ECO's repair settings of trial X27
+       (runs/crosstalk-4.rst) left the power at 269.90 mW. Against release 1.1 rebuilt
        beside it, X17's ECO level paid 0.57 mW in slew buffers, 0.50 mW in
        the 2,733 repeaters (0.44 mW of it slot write data), 0.37 mW in hold
        cells and 0.17 mW in timing buffers. Recovered: leaves sized to 0.20
@@ -336,7 +338,7 @@ The Status column says whether each covering test or run has been run.
        the quiet and plain readings differ); runs/crosstalk-0.rst, one path
        in both readings
      - run: equal to the fourth decimal in every session of both levels, on
-       release 1.1 and on trials X6, X17 and X24
+       release 1.1, on trials X6, X17 and X24 and in run signoff-6
    * - R21
      - Spacing on clock nets before repair stops the repair.
      - medium
@@ -357,3 +359,4 @@ The Status column says whether each covering test or run has been run.
      - ``make crosstalk``, ``make crosstalk_eco``
      - run: exact counts 156 and 154 on release 1.1 (the sampled ones were
        180 and 172), 1 and 1 on trial X6, 0 and 0 on trials X17 and X24
+       and in run signoff-6

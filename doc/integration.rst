@@ -155,11 +155,42 @@ that corner's Liberty loaded, so the fast view keeps the fast corner's
 delays: chn_valid's clock-to-output arc starts at 1.582 ns in the fast view
 of the frozen level, against 4.458 ns in the slow one.
 
-On release 1.2's layout (runs/crosstalk-3.rst, trial X25, the layout of run
-signoff-5) the project's clock check gives the latest clk_core arrival at ss
-as 3.991 ns frozen and 4.236 ns after the ECO, against 3.986 and 4.155 ns in
-release 1.1, and 1.447 and 1.506 ns at ff. Release 1.2's views are written
-by ``make signoff``, but their ranges were not read for this note.
+Release 1.2's views, built by run signoff-6 (runs/release-1.2.rst) from a
+clean checkout, give these insertion delays, read in the same way (the
+first entry of each table, at input transition 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and corner
+     - clk_core, release 1.2 (ns)
+     - clk_reg, release 1.2 (ns)
+   * - frozen, ss_100C_1v60
+     - 3.071 to 3.729
+     - 1.279 to 1.363
+   * - frozen, tt_025C_1v80
+     - 1.705 to 2.070
+     - 0.723 to 0.776
+   * - frozen, ff_n40C_1v95
+     - 1.120 to 1.353
+     - 0.492 to 0.527
+   * - ECO, ss_100C_1v60
+     - 3.194 to 3.964
+     - 1.308 to 1.398
+   * - ECO, tt_025C_1v80
+     - 1.771 to 2.197
+     - 0.739 to 0.796
+   * - ECO, ff_n40C_1v95
+     - 1.159 to 1.428
+     - 0.502 to 0.540
+
+Against release 1.1 the latest clk_core arrival in the ECO level's slow
+view moved from 3.883 to 3.964 ns (the frozen level's from 3.723 to 3.729
+ns), and clk_reg arrives 0.01 to 0.06 ns later at every corner on both
+levels: a top balanced to release 1.1's views must check its balance
+again. On the same layout the project's clock
+check gives the latest clk_core arrival at ss as 3.991 ns frozen and 4.239
+ns after the ECO, against 3.986 and 4.155 ns in release 1.1.
 
 A top balanced to release 1.0 must be balanced again for release 1.1. Its
 clk_core arrives about 2.1 ns earlier at ss in the views, and the swing of
@@ -190,7 +221,9 @@ registers:
 
 Sign-off's own timing, with the 5% derates and extracted wires, gives
 clk_core a mean arrival of 3.620 ns at ss on release 1.1's frozen level
-and 3.788 ns on its ECO level (signoff-3), against 5.603 ns on route-5. The port budgets count from the
+and 3.788 ns on its ECO level (signoff-3), against 5.603 ns on route-5;
+release 1.2 gives 3.611 and 3.794 ns (signoff-6), with the port registers
+within 0.204 and 0.250 ns of their mean. The port budgets count from the
 mean arrival at the block's port registers, so the top must balance against
 this delay:
 
@@ -338,32 +371,36 @@ Crosstalk
 ---------
 
 Release 1.2 analyses crosstalk on the block's routed wires with the layout
-tool's model (``make crosstalk``, ``make crosstalk_eco``; the README says
-what it covers). It is not a sign-off check. Figures of release 1.2's
-layout (runs/crosstalk-3.rst, trial X25), against release 1.1
+tool's model (``make crosstalk``, ``make crosstalk_eco``, ``make
+crosstalk_through``, ``make crosstalk_through_eco``; the README says what it
+covers). It is not a sign-off check. Figures of release 1.2's layout (run
+signoff-6, runs/release-1.2.rst), against release 1.1
 (runs/crosstalk-0.rst):
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Frozen, X25 (release 1.1)
-     - ECO, X25 (release 1.1)
+     - Frozen, signoff-6 (release 1.1)
+     - ECO, signoff-6 (release 1.1)
    * - nets into SRAM pins that neighbours could flip
      - 0 (156)
      - 0 (154)
+   * - the same with the 442 repeaters at the SRAM pins taken out
+     - 0
+     - 0
    * - setup at ss, func, with crosstalk
      - +0.114 ns (-6.103)
-     - +0.089 ns (-6.551)
+     - +0.088 ns (-6.551)
    * - hold with crosstalk, worst corner (ff)
      - +0.064 ns (-0.041)
-     - +0.079 ns (-0.042)
+     - +0.078 ns (-0.042)
    * - clk_core insertion delay / skew at ss, with and without crosstalk
      - 3.991 / 0.691 ns
-     - 4.236 / 0.804 ns
+     - 4.239 / 0.808 ns
 
 Setup with crosstalk at ss is the closest margin at both levels: crosstalk
-takes 1.241 ns frozen and 0.771 ns on the ECO level from the worst path's
+takes 1.241 ns frozen and 0.765 ns on the ECO level from the worst path's
 quiet slack. The block's port paths were not read apart from the rest.
 
 The FFT engine abuts both edges of the notch. The router keeps a block
@@ -374,7 +411,8 @@ run signoff-5): about half a spacing between a wire's edge and the
 boundary, so the engine's wires along its own edge sit within one or two
 tracks of the block's. ``scripts/notch_nets.py`` lists the block's nets
 with wire within 2 um of either edge: 78 along the west-facing edge and 29
-along the south-facing edge on that layout (79 and 31 on its ECO level),
+along the south-facing edge on that layout (79 and 31 on its ECO level; the
+same counts and keep-off on both levels of run signoff-6),
 the longest 659.0 um within 2 um (net2612, met2 and met4, at 1.10 um from
 the west-facing edge) and 533.6 um (net3471, met1, met3 and met4, at 1.12 um
 from the south-facing edge), the same nets on both levels. The top should

@@ -9,9 +9,119 @@ write enable pins cut along the router's way before routing, cells with
 over 1 ns of setup slack made smaller on the extracted routes, the routed
 repair and the ECO's repair with crosstalk counted and hold padded only
 where the margin is missed, and antenna diodes on the clock tree's nets.
-Release 1.1 (406818a) and release 1.0 (e294cde) stay buildable from their
-own commits. It is signed off by run signoff-5 but not released: no
-``signoff run --release`` was run on it.
+From commit a3f98ef on, the ECO's repair prices every net exactly with its
+couplings by pairs and keeps a round for any gain (runs/crosstalk-4.rst,
+trial X27), which closes the ECO level's setup with crosstalk; from commit
+097e894 on, ``make crosstalk_through`` and ``make crosstalk_through_eco``
+count the victims with the repeaters at the SRAM pins taken out. Release 1.1
+(406818a) and release 1.0 (e294cde) stay buildable from their own commits.
+Release 1.2 is signed off by run signoff-6 (below); signoff-5 left the ECO
+level's setup with crosstalk open.
+
+Sign-off from a clean checkout (signoff-6)
+------------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran in a fresh clone of
+commit 0d22418 with an empty build folder, on a 15-core machine, and took
+92.5 minutes. It built the frozen level to GDS, its views and pin order, ran
+the frozen level's CI checks with their bad inputs, the crosstalk analysis
+and the whole sign-off run, then built the ECO level and ran its CI checks
+(the crosstalk analysis and the count through the repeaters at both
+levels among them), its GDS, views and pin order, compared the pin order
+files with release 1.0's hand-off files, and ran the ECO level's whole
+sign-off run::
+
+   SIGNOFF PASS impatiens_pfb: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS impatiens_pfb_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+Lock was not applicable in the clone, which stands outside the project's
+working folder. Record was not applicable because the run wrote the
+figures to runs/signoff.csv (commit a2703f8).
+
+The frozen level's database is signoff-5's to the bit (equal sha256 of
+6_final.odb), and its figures are signoff-5's (below). The ECO level's
+database is that of trial X27 to the bit (equal sha256 of 6_1_fill.odb).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen
+     - ECO
+   * - setup in func at ss / tt / ff (sign-off)
+     - +1.417 / +2.645 / +3.148 ns
+     - +0.861 / +2.331 / +2.920 ns
+   * - hold in func at ss / tt / ff (sign-off)
+     - +0.432 / +0.188 / +0.089 ns
+     - +0.467 / +0.174 / +0.086 ns
+   * - scan shift setup at ss
+     - +18.715 ns
+     - +18.681 ns
+   * - power on the workload at tt (goal at most 270 mW)
+     - 262.51 mW (41.45 mW of clock)
+     - 269.90 mW (43.54 mW of clock)
+   * - mean clk_core arrival at ss, spread, port registers from their mean
+     - 3.611 / 0.699 / 0.204 ns
+     - 3.794 / 0.856 / 0.250 ns
+   * - clock pin slew at tt (limit 150 ps)
+     - 126.6 ps
+     - 141.7 ps
+   * - IR drop
+     - 0.050%
+     - 0.051%
+   * - cell area, utilization of the L-shaped core (project's floorplan
+       check, routed)
+     - 1,021,392 um2, 53.4%
+     - 1,047,456 um2, 53.8%
+   * - wire
+     - 7,170,472 um
+     - 7,195,999 um
+   * - DRC, router, antennas, LVS
+     - 0, 0, 0, clean
+     - 0, 0, 0, clean; frozen check 7 of 7 items
+   * - SRAM address pin slew at ss, project's report (limit 0.04 ns)
+     - 0.0383 ns
+     - 0.0388 ns
+   * - victims into SRAM pins (``make crosstalk``, ``make crosstalk_eco``)
+     - 0
+     - 0
+   * - victims with the 442 repeaters at the SRAM pins taken out
+       (``make crosstalk_through``, ``make crosstalk_through_eco``)
+     - 0 (router 0 violations after the reroute)
+     - 0 (router 0 violations after the reroute)
+   * - setup at ss with crosstalk / quiet = plain, func
+     - +0.114 / +1.355 ns
+     - +0.088 / +0.853 ns
+   * - setup at ss with crosstalk / quiet, scan_shift
+     - +18.719 / +18.736 ns
+     - +18.700 / +18.721 ns
+   * - hold with crosstalk at ss / ff, both modes
+     - +0.422 / +0.064 ns
+     - +0.459 / +0.078 ns
+   * - crosstalk's share of the worst setup at ss / hold at ff
+     - -1.241 / -0.025 ns
+     - -0.765 / -0.007 ns
+   * - clk_core insertion / skew at ss, both readings (layout tool)
+     - 3.991 / 0.691 ns
+     - 4.239 / 0.808 ns
+   * - clk_core insertion / skew at ff, both readings (layout tool)
+     - 1.447 / 0.244 ns
+     - 1.526 / 0.282 ns
+   * - project's clock check at ss: insertion, skew, tree cells, worst
+       tree net slew
+     - 3.991 ns, 0.690 ns (listed), 3,198 (listed), 0.499 ns (listed)
+     - 4.239 ns (listed), 0.808 ns (listed), 3,198 (listed), 0.551 ns
+       (listed)
+   * - nets ahead of set or reset pins that could be flipped (outside the
+       targets)
+     - 12
+     - 19
+
+The bad input of the count through the repeaters, the frozen level with all
+2,733 crosstalk repeaters taken out (``make crosstalk_through_bad``), counted
+123 victims and failed as it must (runs/crosstalk-4.rst: at 4 threads in
+X27's build, whose frozen database is this one to the bit; it is not part
+of ``make signoff`` or CI).
 
 Sign-off from a clean checkout (signoff-5)
 ------------------------------------------

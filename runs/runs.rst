@@ -274,6 +274,17 @@ macros over the L-shaped core.
      - 0 router violations
      - as signoff-6
      - as signoff-6
+   * - signoff-6
+     - 09b41b9 (flow of 0d22418)
+     - clean-checkout ``make signoff``, both levels (runs/release-1.2.rst)
+     - +1.417 / +0.861; +0.114 / +0.088 with crosstalk (the layout tool's
+       reading at ss)
+     - 0
+     - +0.089 / +0.086; +0.064 / +0.078 with crosstalk (ff, layout tool)
+     - not recorded
+     - 0 / 0
+     - 1,021,392 / 1,047,456
+     - 53.4% / 53.8%
 
 Records:
 
@@ -320,5 +331,5 @@ Records:
 - release-1.2.rst, the clean-checkout sign-offs of release 1.2 (signoff-4,
   not released, signoff-5 and signoff-6) and its release runs
 
-The pictures of release 1.2's two levels (signoff-5), drawn
+The pictures of release 1.2's two levels (signoff-6), drawn
 from their GDS, are in images/. Short report excerpts stand in the records themselves.
