@@ -15,8 +15,8 @@ trial X27), which closes the ECO level's setup with crosstalk; from commit
 097e894 on, ``make crosstalk_through`` and ``make crosstalk_through_eco``
 count the victims with the repeaters at the SRAM pins taken out. Release 1.1
 (406818a) and release 1.0 (e294cde) stay buildable from their own commits.
-Release 1.2 is signed off by run signoff-6 (below); signoff-5 left the ECO
-level's setup with crosstalk open.
+Release 1.2 is signed off by run signoff-6 and released at commit 4a77aef
+(below); signoff-5 left the ECO level's setup with crosstalk open.
 
 Sign-off from a clean checkout (signoff-6)
 ------------------------------------------
@@ -122,6 +122,34 @@ The bad input of the count through the repeaters, the frozen level with all
 123 victims and failed as it must (runs/crosstalk-4.rst: at 4 threads in
 X27's build, whose frozen database is this one to the bit; it is not part
 of ``make signoff`` or CI).
+
+Release runs (signoff-6)
+------------------------
+
+In the clone of signoff-6, moved on to commit 4a77aef (which adds
+runs/signoff.csv of signoff-6, the pending rows' new figures and documents
+only) with nothing rebuilt, ``signoff run --release`` ran on each level in
+turn, each with its own output folder:
+
+1. ``signoff run signoff/impatiens_pfb.toml --release``, 39 minutes::
+
+      PASS  record       18 of 18 items passed, 0 s
+      SIGNOFF PASS impatiens_pfb: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+2. ``signoff run signoff/impatiens_pfb_eco.toml --release``, 42 minutes::
+
+      PASS  frozen       7 of 7 items passed, 473 s
+      PASS  power        4 of 4 items passed, 723 s
+      PASS  goals        4 of 4 items passed, 0 s
+      PASS  record       18 of 18 items passed, 0 s
+      SIGNOFF PASS impatiens_pfb_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Their figures are those of signoff-6 in runs/signoff.csv (power 262.51 and
+269.90 mW, setup +1.417 and +0.861 ns, hold +0.089 and +0.086 ns). Lock was
+not applicable in the clone, which stands outside the project's working
+folder; ``signoff lock`` in the working checkout at the same commit passed
+(0 of 5 locked files missing or changed, 0 pending rows off the locked
+list). Release 1.2 is commit 4a77aef.
 
 Sign-off from a clean checkout (signoff-5)
 ------------------------------------------
