@@ -64,12 +64,33 @@ module impatiens_pfb #(
 
   // RESETS
   logic core_reset_n;
+  logic core_reset_caught_n;
+  logic core_reset_reg_n;
   logic register_reset_n;
-  logic control_reset_n;
+
+  // The register domain sees the core reset through a reset synchronizer and a plain synchronizer,
+  // so that its assertion changes no clk_reg register between edges. The core reset is asserted
+  // with the first and released after the second, so a CTRL write that is acknowledged without
+  // waiting always finds the core in reset.
+  pfb_reset_synchronizer u_core_reset_catch (
+    .clk         (clk_reg),
+    .reset_n_in  (rst_core_n),
+    .test_mode   (test_mode),
+    .reset_n_out (core_reset_caught_n)
+  );
+
+  pfb_synchronizer #(
+    .USE_RESET (1'b0)
+  ) u_core_reset_reg_sync (
+    .clk      (clk_reg),
+    .reset_n  (1'b1),
+    .data_in  (core_reset_caught_n),
+    .data_out (core_reset_reg_n)
+  );
 
   pfb_reset_synchronizer u_core_reset (
     .clk         (clk_core),
-    .reset_n_in  (rst_core_n),
+    .reset_n_in  (core_reset_caught_n && (core_reset_reg_n || test_mode)),
     .test_mode   (test_mode),
     .reset_n_out (core_reset_n)
   );
@@ -81,18 +102,11 @@ module impatiens_pfb #(
     .reset_n_out (register_reset_n)
   );
 
-  // A register reset alone clears the core copy of CTRL at once.
-  pfb_reset_synchronizer u_control_reset (
-    .clk         (clk_core),
-    .reset_n_in  (rst_core_n && rst_reg_n),
-    .test_mode   (test_mode),
-    .reset_n_out (control_reset_n)
-  );
-
   // REGISTER BLOCK
   logic             enable;
   logic             coefficient_set;
   logic             drop_clear;
+  logic             control_loaded;
   logic             sweep_done;
   logic             rx_drop;
   logic             access_pending;
@@ -107,6 +121,7 @@ module impatiens_pfb #(
   pfb_register_block u_registers (
     .clk_reg          (clk_reg),
     .register_reset_n (register_reset_n),
+    .core_reset_reg_n (core_reset_reg_n),
     .reg_req          (reg_req),
     .reg_write        (reg_write),
     .reg_addr         (reg_addr),
@@ -115,12 +130,12 @@ module impatiens_pfb #(
     .reg_rdata        (reg_rdata),
     .clk_core         (clk_core),
     .core_reset_n     (core_reset_n),
-    .control_reset_n  (control_reset_n),
     .core_ready       (sweep_done),
     .rx_drop          (rx_drop),
     .enable           (enable),
     .coefficient_set  (coefficient_set),
     .drop_clear       (drop_clear),
+    .control_loaded   (control_loaded),
     .access_pending   (access_pending),
     .access_address   (access_address),
     .access_write     (access_write),
@@ -320,20 +335,21 @@ module impatiens_pfb #(
 
   // REVERSE COMMUTATOR
   pfb_reverse_commutator u_reverse (
-    .clk_core     (clk_core),
-    .reset_n      (core_reset_n),
-    .scan_en      (scan_en),
-    .drop_clear   (drop_clear),
-    .rx_drop      (rx_drop),
-    .fft_rx_valid (fft_rx_valid),
-    .fft_rx_last  (fft_rx_last),
-    .fft_rx_a     (fft_rx_a),
-    .fft_rx_b     (fft_rx_b),
-    .fft_rx_ready (fft_rx_ready),
-    .chn_valid    (chn_valid),
-    .chn_index    (chn_index),
-    .chn_data     (chn_data),
-    .chn_ready    (chn_ready)
+    .clk_core       (clk_core),
+    .reset_n        (core_reset_n),
+    .scan_en        (scan_en),
+    .drop_clear     (drop_clear),
+    .control_loaded (control_loaded),
+    .rx_drop        (rx_drop),
+    .fft_rx_valid   (fft_rx_valid),
+    .fft_rx_last    (fft_rx_last),
+    .fft_rx_a       (fft_rx_a),
+    .fft_rx_b       (fft_rx_b),
+    .fft_rx_ready   (fft_rx_ready),
+    .chn_valid      (chn_valid),
+    .chn_index      (chn_index),
+    .chn_data       (chn_data),
+    .chn_ready      (chn_ready)
   );
 
   // READ ADDRESS TO ACCUMULATOR UPDATE

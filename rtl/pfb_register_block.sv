@@ -3,6 +3,7 @@ module pfb_register_block (
   // REGISTER DOMAIN
   input  logic             clk_reg,
   input  logic             register_reset_n,
+  input  logic             core_reset_reg_n,  // the core reset as this domain sees it
   input  logic             reg_req,
   input  logic             reg_write,
   input  logic [7:0]       reg_addr,
@@ -13,12 +14,12 @@ module pfb_register_block (
   // CORE DOMAIN
   input  logic             clk_core,
   input  logic             core_reset_n,
-  input  logic             control_reset_n,   // core or register reset
   input  logic             core_ready,
   input  logic             rx_drop,
   output logic             enable,
   output logic             coefficient_set,
   output logic             drop_clear,
+  output logic             control_loaded,    // the core holds CTRL from the register domain
 
   // COEFFICIENT ACCESS
   output logic             access_pending,
@@ -57,21 +58,12 @@ module pfb_register_block (
   end
 
   // SYNCHRONIZERS INTO THE REGISTER DOMAIN
-  logic        core_alive;
-  logic        core_alive_sync;
   logic        core_ready_sync;
   logic        rx_drop_sync;
   logic        control_ack;
   logic        control_ack_sync;
   logic        access_ack;
   logic        access_ack_sync;
-
-  pfb_synchronizer u_core_alive_sync (
-    .clk      (clk_reg),
-    .reset_n  (register_reset_n),
-    .data_in  (core_alive),
-    .data_out (core_alive_sync)
-  );
 
   pfb_synchronizer u_core_ready_sync (
     .clk      (clk_reg),
@@ -112,6 +104,7 @@ module pfb_register_block (
   logic        control_request;
   logic [2:0]  control_word;
   logic        round_start;
+  logic        round_load;
   logic        round_end;
   logic        round_fresh;
   logic        access_request;
@@ -150,7 +143,7 @@ module pfb_register_block (
           if (start) begin
             if (address_in == ADDRESS_COEF_DATA) begin
               state <= ACCESS_LOAD;
-            end else if (control_write && core_alive_sync) begin
+            end else if (control_write && core_reset_reg_n) begin
               state <= CONTROL_WAIT;
             end else begin
               reg_ack <= 1'b1;
@@ -164,7 +157,7 @@ module pfb_register_block (
           end
         end
         CONTROL_WAIT: begin
-          if ((round_end && round_fresh) || !core_alive_sync) begin
+          if ((round_end && round_fresh) || !core_reset_reg_n) begin
             reg_ack <= 1'b1;
             state <= IDLE;
           end
@@ -207,46 +200,94 @@ module pfb_register_block (
 
   // CONTROL WORD ROUNDS
   // The word is sent again in every round, and a round that began before a write does not carry it.
-  assign round_start = !control_request && !control_ack_sync;
+  // While the core is in reset no round runs, so the first round after it starts after every write
+  // that was acknowledged without waiting.
+  assign round_start = !control_request && !control_ack_sync && !round_load && core_reset_reg_n;
   assign round_end = control_request && control_ack_sync;
 
   always_ff @(posedge clk_reg or negedge register_reset_n) begin
     if (!register_reset_n) begin
+      round_load <= 1'b0;
       control_request <= 1'b0;
-      control_word <= 3'd0;
       round_fresh <= 1'b0;
-    end else if (round_start) begin
-      control_request <= 1'b1;
-      control_word <= control_next;
-      round_fresh <= 1'b1;
     end else begin
-      if (round_end) begin
+      round_load <= round_start;
+      if (round_load && core_reset_reg_n) begin
+        control_request <= 1'b1;
+      end else if (round_end || !core_reset_reg_n) begin
         control_request <= 1'b0;
       end
-      if (control_write) begin
+      if (round_load) begin
+        round_fresh <= 1'b1;
+      end else if (control_write) begin
         round_fresh <= 1'b0;
       end
     end
   end
 
+  // The word has no reset and loads only in a cycle of its own, ahead of the request. A register
+  // reset then never changes it while the core may still load it from the request before the reset.
+  always_ff @(posedge clk_reg) begin
+    if (round_load) begin
+      control_word <= control_next;
+    end
+  end
+
+  // REGISTER RESET IN THE CORE
+  // The register reset clears the core side on a clk_core edge, two or three cycles after it is
+  // asserted, so that no core register samples enable or access_pending while they change.
+  logic register_alive;
+  logic register_running;
+
+  always_ff @(posedge clk_reg or negedge register_reset_n) begin
+    if (!register_reset_n) begin
+      register_alive <= 1'b0;
+    end else begin
+      register_alive <= 1'b1;
+    end
+  end
+
+  pfb_synchronizer u_register_alive_sync (
+    .clk      (clk_core),
+    .reset_n  (core_reset_n),
+    .data_in  (register_alive),
+    .data_out (register_running)
+  );
+
   // CORE SIDE OF THE CONTROL WORD
+  // The core leaves reset after this domain has seen the release, and no round runs before that,
+  // so the first word that the core takes is at least as new as every acknowledged write.
   logic       control_request_sync;
+  logic       control_load;
   logic [2:0] core_control;
 
   pfb_synchronizer u_control_request_sync (
     .clk      (clk_core),
-    .reset_n  (control_reset_n),
+    .reset_n  (core_reset_n),
     .data_in  (control_request),
     .data_out (control_request_sync)
   );
 
-  always_ff @(posedge clk_core or negedge control_reset_n) begin
-    if (!control_reset_n) begin
+  assign control_load = register_running && control_request_sync && !control_ack;
+
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      control_loaded <= 1'b0;
+    end else if (control_load) begin
+      control_loaded <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      control_ack <= 1'b0;
+      core_control <= 3'd0;
+    end else if (!register_running) begin
       control_ack <= 1'b0;
       core_control <= 3'd0;
     end else begin
       control_ack <= control_request_sync;
-      if (control_request_sync && !control_ack) begin
+      if (control_load) begin
         core_control <= control_word;
       end
     end
@@ -265,23 +306,19 @@ module pfb_register_block (
   // register side dropped in a reset is never acknowledged late into the access that follows it.
   pfb_synchronizer u_access_request_sync (
     .clk      (clk_core),
-    .reset_n  (control_reset_n),
+    .reset_n  (core_reset_n),
     .data_in  (access_request),
     .data_out (access_request_sync)
   );
 
-  assign access_pending = access_request_sync && !access_ack && !access_busy;
+  assign access_pending = register_running && access_request_sync && !access_ack && !access_busy;
 
   always_ff @(posedge clk_core or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      core_alive <= 1'b0;
-    end else begin
-      core_alive <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk_core or negedge control_reset_n) begin
-    if (!control_reset_n) begin
+      access_busy <= 1'b0;
+      access_ack <= 1'b0;
+      grant_delay <= 4'd0;
+    end else if (!register_running) begin
       access_busy <= 1'b0;
       access_ack <= 1'b0;
       grant_delay <= 4'd0;

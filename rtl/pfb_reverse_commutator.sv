@@ -4,6 +4,7 @@ module pfb_reverse_commutator (
   input  logic        reset_n,
   input  logic        scan_en,
   input  logic        drop_clear,
+  input  logic        control_loaded,
   output logic        rx_drop,
 
   // FFT RETURN
@@ -92,7 +93,7 @@ module pfb_reverse_commutator (
       if (consume) begin
         held_head <= !held_head;
       end
-      fft_rx_ready <= (held_count_next == 2'd0);
+      fft_rx_ready <= control_loaded && (held_count_next == 2'd0);
     end
   end
 

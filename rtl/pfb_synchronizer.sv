@@ -1,6 +1,7 @@
 // Two-flop synchronizer for a level from another clock domain.
 module pfb_synchronizer #(
-  parameter bit RESET_VALUE = 1'b0
+  parameter bit RESET_VALUE = 1'b0,
+  parameter bit USE_RESET = 1'b1   // without it, reset_n is not connected inside
 ) (
   input  logic clk,
   input  logic reset_n,
@@ -11,11 +12,18 @@ module pfb_synchronizer #(
   logic first_stage;
   logic second_stage;
 
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      first_stage <= RESET_VALUE;
-      second_stage <= RESET_VALUE;
-    end else begin
+  if (USE_RESET) begin : g_reset
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        first_stage <= RESET_VALUE;
+        second_stage <= RESET_VALUE;
+      end else begin
+        first_stage <= data_in;
+        second_stage <= first_stage;
+      end
+    end
+  end else begin : g_no_reset
+    always_ff @(posedge clk) begin
       first_stage <= data_in;
       second_stage <= first_stage;
     end

@@ -70,12 +70,17 @@ reason = "test_mode bypasses the reset synchronizers, so the tester drives both 
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
-reason = "asynchronous resets from the SoC, asserted at once and released through two-flop reset synchronizers in each domain; the register reset also clears the core's copy of CTRL and the core side of a coefficient access"
+reason = "asynchronous resets from the SoC, each taken only by a two-flop reset synchronizer on clk_reg (u_core_reset_catch, u_register_reset), which is asserted at once and released on a clock edge"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_registers.core_alive"]
-reason = "the core-alive level rises once the core reset is released and falls with it; a two-flop synchronizer takes it into clk_reg"
+from = ["u_core_reset_catch.second_stage", "u_core_reset_reg_sync.second_stage"]
+reason = "the core reset as the register domain catches it, asserted at once, and that view after a two-flop synchronizer in clk_reg; the core's reset synchronizer is cleared by the first and released only after the second, so the view lies within the core reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_registers.register_alive"]
+reason = "the register-alive level falls with the register reset and rises after its release; a two-flop synchronizer takes it into clk_core, where it clears the core's copy of CTRL and the core side of a coefficient access on a clock edge, so the core starts no frame from the fifth clk_core edge after rst_reg_n falls"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -86,7 +91,7 @@ reason = "four-phase request and acknowledge levels of the control word round an
 scheme = "qualified"
 from = ["u_registers.control_word"]
 to = ["u_registers.core_control"]
-reason = "the control word is held while its request is high and loaded by the core only when the synchronized request is high and its acknowledge low"
+reason = "the control word has no reset and loads one clk_reg cycle before its request rises, then is held while the request is high; the core loads it only when the synchronized request is high and its acknowledge low"
 
 [[crossing]]
 scheme = "qualified"
