@@ -298,9 +298,11 @@ takes.
   the block then takes and discards pairs up to and including the next pair
   with fft_rx_last high. The pair after that is pair 0 of a new frame.
 - A dropped frame never reaches the chn\_ port and sets the sticky status bit
-  RX_DROP.
-- fft_rx_ready is low while the core is in reset and while both halves of the
-  reorder banks hold frames that wait for the chn\_ port.
+  RX_DROP. RX_DROP is set when the offending pair is written to a reorder half,
+  which waits while both halves hold frames for the chn\_ port.
+- fft_rx_ready is low while the core is in reset, until the core holds its copy
+  of CTRL after the reset, and while both halves of the reorder banks hold frames
+  that wait for the chn\_ port.
 
 Channel output
 ~~~~~~~~~~~~~~
@@ -326,7 +328,7 @@ reg_addr and (for a write) reg_wdata, and holds all four unchanged until it
 samples reg_ack high. reg_ack is high for exactly one cycle per access. The
 access completes at the rising edge of clk_reg at which reg_req and reg_ack are
 both high, and for a read reg_rdata is valid in that cycle. reg_rdata holds its
-value until the next read completes. The host may start its next access in the
+value until the next read completes or a register reset clears it to 0. The host may start its next access in the
 cycle after reg_ack, by keeping reg_req high with new fields, or drop reg_req.
 reg_ack is never high while reg_req is low.
 
@@ -401,7 +403,9 @@ copy follows the register within one round of that handshake.
   old ones. For a frame that starts in between either holds, and the sets of
   consecutive frames change at most once for each write.
 - While the core is in reset, a CTRL write is acknowledged without waiting,
-  and the core takes the value when it leaves reset.
+  and the core takes the value when it leaves reset. The register domain
+  decides this from its own view of the core reset (see Resets), which lies
+  within the core reset.
 - Frame starts are not seen at the ports. Two consequences can be checked
   there. A frame whose sample 32f + 31 is accepted after reg_ack of a CTRL
   write uses the new value. A frame whose first fft_tx pair is sent before
@@ -447,10 +451,16 @@ Accesses that meet
 Resets
 ------
 
-rst_core_n and rst_reg_n are asserted asynchronously and released through a
-two-stage reset synchronizer in their own clock domain. A reset pulse of any
-width resets its domain, a pulse shorter than one clock cycle too. With test_mode high
-the synchronizers are bypassed and the ports reset the domains directly.
+rst_core_n and rst_reg_n are asserted asynchronously. rst_reg_n is released
+through a two-stage reset synchronizer on clk_reg. rst_core_n also reaches the
+register domain, through a two-stage reset synchronizer and a two-flop
+synchronizer on clk_reg, so this view of the core reset is asserted two or three
+clk_reg cycles after rst_core_n falls and released four cycles after it rises.
+The core is released through a two-stage reset synchronizer on clk_core only
+after this view, so the view lies within the core reset at both ends. A reset
+pulse of any width resets its domain, a pulse shorter than one clock cycle too.
+With test_mode high the synchronizers are bypassed and the ports reset the
+domains directly.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -464,20 +474,29 @@ Core reset alone
   smp_ready. Sample numbering starts again at sample 0 and the first frame is
   frame 0, an even frame.
 - The register values and the coefficients are kept. The core's copy of CTRL
-  returns to its reset value and is loaded again from the register domain
-  within one handshake round, so a block that was enabled resumes without a
-  new CTRL write.
+  returns to its reset value. The register domain starts no handshake round
+  while its view of the core reset is asserted, and the core loads its copy in
+  the first round after that, before it raises fft_rx_ready or starts a frame.
+  This copy holds every CTRL write acknowledged until then, so a block that was
+  enabled resumes without a new CTRL write.
 - RX_DROP is cleared.
 - A COEF_DATA access that is open at the reset is done in full with the host's
-  address and data after the core leaves reset, and then acknowledged.
+  address and data after the core leaves reset, and then acknowledged. An
+  access that the core finished before the reset may instead be acknowledged
+  within three clk_reg cycles after rst_core_n falls.
 
 Register reset alone
 ~~~~~~~~~~~~~~~~~~~~
 
-- The registers return to their reset values, so ENABLE is 0. The core sees
-  the register reset at once through its own synchronizer and starts no new
-  frame from then on. A frame that has started is finished and sent, and the
-  samples, the FFT return and the channel output keep flowing.
+- The registers return to their reset values, so ENABLE is 0. The core takes
+  the register reset through a two-flop synchronizer on clk_core and clears its
+  copy of CTRL on a clock edge. No frame starts from the fifth rising edge of
+  clk_core after rst_reg_n falls, so a frame whose sample 32f + 31 is accepted
+  at the fourth such edge or later is not sent. A frame that has started is
+  finished and sent, and the samples, the FFT return and the channel output
+  keep flowing.
+- RX_DROP and CORE_READY are the core's and are kept. STATUS reads them as 0
+  during the reset and for a few cycles after it.
 - reg_ack is low during the reset and a request in the first cycle after it
   is taken normally.
 - A COEF_DATA access that is open at the reset is either done in full with the
@@ -496,6 +515,8 @@ Latency bounds
    * - reg_ack after reg_req, COEF_DATA, core out of reset
      - 12 clk_reg cycles plus 1,024/L + 8 clk_core cycles
    * - smp_ready after rst_core_n rises
-     - 270 clk_core cycles
+     - 4 clk_reg cycles plus 270 clk_core cycles
+   * - last frame start after rst_reg_n falls
+     - before the fifth rising edge of clk_core
    * - reg_ack possible after rst_reg_n rises
      - 3 clk_reg cycles
