@@ -132,3 +132,67 @@ foreach second [$block getInsts] {
 if {$moved == 0} {
   error "Reset synchronizers: none found"
 }
+
+# CORE RESET VIEW
+# The register domain's view of the core reset (its reset synchronizer and the
+# two-flop synchronizer after it) feeds the core reset's gate. Left to the
+# placer it sat by the register block, and the crossing into clk_core became a
+# chain of 19 repair buffers over 1.8 mm that crosstalk took past its bound.
+# Its cells move to the gate, so that the long wire is the view's way to the
+# register block, which has a whole clk_reg cycle.
+proc cells_behind {net depth} {
+  set cells {}
+  if {$net eq "NULL" || $depth > 8} { return $cells }
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} { continue }
+    set source [$driver getInst]
+    set master [$source getMaster]
+    set kept [expr {[$master isSequential] || [regexp {__mux2_[0-9]+$} [$master getName]]}]
+    if {!$kept && ![regexp {__(buf|clkbuf)_[0-9]+$} [$master getName]]} { continue }
+    if {$kept} { lappend cells $source }
+    foreach iterm [$source getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK RESET_B SCD SCE S}} {
+        lappend cells {*}[cells_behind [$iterm getNet] [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $cells
+}
+
+set core_first NULL
+foreach inst [$block getInsts] {
+  if {[regexp {^u_core_reset\.first_stage} [$inst getName]]} { set core_first $inst }
+}
+if {$core_first eq "NULL"} {
+  error "Reset synchronizers: u_core_reset has no first stage"
+}
+set core_gate [reset_gate_of $core_first]
+if {$core_gate eq "NULL"} {
+  error "Reset synchronizers: no gate ahead of u_core_reset"
+}
+lassign [$core_gate getLocation] x y
+set view {}
+foreach iterm [$core_gate getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+    lappend view {*}[cells_behind [$iterm getNet] 0]
+  }
+}
+set view_flops 0
+foreach inst [lsort -unique $view] {
+  if {[$inst getPlacementStatus] in {FIRM LOCKED}} { continue }
+  if {[[$inst getMaster] isSequential]} { incr view_flops }
+  $inst setLocation $x $y
+  if {[$inst getRegion] ne "NULL"} { [$inst getRegion] removeInst $inst }
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $region addInst $inst
+      }
+    }
+  }
+}
+if {$view_flops != 4} {
+  error "Reset synchronizers: $view_flops flops found behind the core reset's gate, 4 expected"
+}
+puts [format "Reset synchronizers: the core reset view's %d cells moved to its gate at (%.0f, %.0f)" \
+  [llength [lsort -unique $view]] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
