@@ -17,8 +17,14 @@
 # frozen level's routed repair put in 38 and the ECO's 179, in place of 756
 # and 636, for 0.48 mW less on the ECO level's workload; hold with crosstalk
 # at ff then read +0.064 ns frozen and +0.079 ns on the ECO level (trial X24).
-repair_routed_timing -rounds 3 -more_rounds -hold_margin 0.05 -skip_antennas \
-  -extract_args [list -ext_model_file $::env(ROUTED_RC_RULES)] \
+# Extraction prices every net exactly with its couplings by pairs (-exact
+# -pairs), and -all_gains keeps a round for any gain, as in the ECO's repair
+# (tools/eco_repair.tcl). On the first layout of the reset change the
+# sampled extraction read setup -1.449 ns and a total of -108.8 ns where the
+# crosstalk analysis read -1.157 and -27.6, and rounds 1 and 2 gained nothing
+# (runs/reset-1.rst, trial F1).
+repair_routed_timing -rounds 3 -more_rounds -all_gains -hold_margin 0.05 -skip_antennas \
+  -extract_args [list -exact -pairs -ext_model_file $::env(ROUTED_RC_RULES)] \
   -hold_args [list -hold_missed_only] \
   -design_args [list -slew_margin 10 -cap_margin 10] \
   -route_args [list -verbose 1 -bridge_antennas]
