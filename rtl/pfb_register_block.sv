@@ -111,8 +111,10 @@ module pfb_register_block (
   logic [31:0] access_read_data;
   logic [31:0] read_value;
 
-  // The pin registers still show a finished access in the two cycles after reg_ack.
-  assign start = request_in && !reg_ack && !acknowledged && (state == IDLE);
+  // The pin registers still show a finished access in the two cycles after reg_ack. An access
+  // waits out the cycle in which a round starts, so that a CTRL write taken then is not carried
+  // by that round and the round still takes CTRL as it stood.
+  assign start = request_in && !reg_ack && !acknowledged && (state == IDLE) && !round_start;
   assign control_write = start && write_in && (address_in == ADDRESS_CONTROL);
   assign control_next = control_write ? data_in[2:0] : control;
 
@@ -218,7 +220,7 @@ module pfb_register_block (
         control_request <= 1'b0;
       end
       if (round_load) begin
-        round_fresh <= 1'b1;
+        round_fresh <= !control_write;
       end else if (control_write) begin
         round_fresh <= 1'b0;
       end
@@ -227,9 +229,10 @@ module pfb_register_block (
 
   // The word has no reset and loads only in a cycle of its own, ahead of the request. A register
   // reset then never changes it while the core may still load it from the request before the reset.
+  // It takes CTRL as it stood before a write in the same cycle, which waits for the next round.
   always_ff @(posedge clk_reg) begin
     if (round_load) begin
-      control_word <= control_next;
+      control_word <= control;
     end
   end
 
