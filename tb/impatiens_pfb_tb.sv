@@ -178,6 +178,7 @@ module impatiens_pfb_tb #(
   bit return_early;
   bit return_missing;
   bit early_truncates;
+  int early_pair;
   longint inject_early_frame;
   longint inject_missing_frame;
   int reset_at_return_pair;
@@ -262,6 +263,11 @@ module impatiens_pfb_tb #(
     return 12.0 * reg_period + 8.0 * core_period;
   endfunction
 
+  // smp_ready after rst_core_n rises
+  function automatic real core_ready_bound_ns();
+    return 4.0 * reg_period + 270.0 * core_period;
+  endfunction
+
   // CLOCKS AND RUN
   initial begin : main
     model = new();
@@ -327,6 +333,10 @@ module impatiens_pfb_tb #(
       "resets": run_resets();
       "reset_sweep": run_reset_sweep();
       "control_reset": run_control_reset();
+      "ctrl_register_reset": run_ctrl_register_reset();
+      "ctrl_core_reset": run_ctrl_core_reset();
+      "ctrl_write_in_reset": run_ctrl_write_in_reset();
+      "register_reset_bound": run_register_reset_bound();
       "fft_return": run_fft_return();
       "frames": run_frames();
       "xcheck": run_xcheck();
@@ -389,6 +399,7 @@ module impatiens_pfb_tb #(
     return_early = 0;
     return_missing = 0;
     early_truncates = 1;
+    early_pair = PAIRS - 2;
     inject_early_frame = -1;
     inject_missing_frame = -1;
     reset_at_return_pair = -1;
@@ -588,9 +599,9 @@ module impatiens_pfb_tb #(
         if (age < 256)
           fail($sformatf("smp_ready rose %0d cycles after rst_core_n, before the 256-cycle delay-line clear", age));
       end
-      else if (age > 270 && !smp_ready_late) begin
+      else if ($realtime - core_release_time > core_ready_bound_ns() && !smp_ready_late) begin
         smp_ready_late = 1;
-        fail("smp_ready still low 270 cycles after rst_core_n rose");
+        fail("smp_ready still low 4 clk_reg cycles plus 270 clk_core cycles after rst_core_n rose");
       end
     end
   endfunction
@@ -802,7 +813,7 @@ module impatiens_pfb_tb #(
       bin = bit_reverse(5'(return_pair));
       rx_value[63:32] = standin_bin(return_frame, int'(bin));
       rx_value[31:0] = standin_bin(return_frame, int'(bin) + PAIRS);
-      rx_value[64] = return_missing ? 1'b0 : (return_early ? (return_pair == PAIRS - 2) : (return_pair == PAIRS - 1));
+      rx_value[64] = return_missing ? 1'b0 : (return_early ? (return_pair == early_pair) : (return_pair == PAIRS - 1));
     end
     else if (core_first_cycle) begin
       // Lone pair offered once in the first cycle after a core reset
@@ -824,7 +835,7 @@ module impatiens_pfb_tb #(
     if (rx_orphan)
       return;
     return_pair++;
-    if (return_pair == PAIRS || (return_early && early_truncates && return_pair == PAIRS - 1))
+    if (return_pair == PAIRS || (return_early && early_truncates && return_pair == early_pair + 1))
       return_active = 0;
     if (reset_at_return_pair >= 0 && return_pair == reset_at_return_pair && return_active) begin
       reset_at_return_pair = -1;
@@ -994,9 +1005,9 @@ module impatiens_pfb_tb #(
     reference = start;
     if (reg_release_time + 3.0 * reg_period > reference)
       reference = reg_release_time + 3.0 * reg_period;
-    if (address == ADDR_COEF_DATA && (core_resets != resets_before || core_release_time + 270.0 * core_period > start))
-      if (core_release_time + 270.0 * core_period > reference)
-        reference = core_release_time + 270.0 * core_period;
+    if (address == ADDR_COEF_DATA && (core_resets != resets_before || core_release_time + core_ready_bound_ns() > start))
+      if (core_release_time + core_ready_bound_ns() > reference)
+        reference = core_release_time + core_ready_bound_ns();
     waited = acknowledge - reference;
     if (waited > bound + 0.01)
       fail($sformatf("reg_ack %0.1f ns after reg_req at address %h, bound %0.1f ns", waited, address, bound));
@@ -1734,7 +1745,15 @@ module impatiens_pfb_tb #(
         coef_written[word] = 1;
         model.load_word(word / COEF_WORDS, word % COEF_WORDS, value);
       end
-      else if (data !== coef_mirror[word])
+      // A write cut by the register reset just before may have been done in full.
+      else if (data === coef_mirror[word])
+        coef_alternative.delete(word);
+      else if (coef_alternative.exists(word) && data === coef_alternative[word]) begin
+        coef_mirror[word] = data;
+        model.load_word(word / COEF_WORDS, word % COEF_WORDS, data);
+        coef_alternative.delete(word);
+      end
+      else
         fail($sformatf("COEF_DATA read before a register reset returned %h, expected %h", data, coef_mirror[word]));
     end
     else if (write)
@@ -2055,6 +2074,308 @@ module impatiens_pfb_tb #(
     expect_resume("core reset after four CTRL writes since the register reset");
     finish_partial_frame();
     wait_quiet(4000, "end");
+  endtask
+
+  // CTRL WRITES AROUND RESETS
+  // A stand-in frame that ends early, with fft_rx_last on the given pair,
+  // offered from the next cycle on
+  task automatic return_short_frame(int last_pair);
+    branch_frame_t frame;
+    for (int branch = 0; branch < BRANCHES; branch++)
+      frame[branch] = 36'({$urandom, $urandom});
+    inject_early_frame = fft_frames_returned + fft_queue.size();
+    early_pair = last_pair;
+    fft_queue.push_back(frame);
+    fft_due.push_back(core_cycle);
+  endtask
+
+  task automatic wait_return_taken(int timeout, string what);
+    int waited;
+    waited = 0;
+    while ((return_active || fft_queue.size() != 0) && waited < timeout) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (return_active || fft_queue.size() != 0)
+      fail($sformatf("%s: the returned frame was not taken within %0d cycles", what, timeout));
+  endtask
+
+  // Waits so that a request put out on return is first sampled at the given
+  // rising edge of clk_reg, edge 1 being the next one
+  task automatic wait_reg_cycle(int cycle);
+    if (clk_reg === 1'b1)
+      @(negedge clk_reg);
+    repeat (cycle - 1)
+      @(negedge clk_reg);
+  endtask
+
+  // Reads STATUS until CORE_READY is 1, then checks that read and one more
+  task automatic expect_status_ready(logic [31:0] expected, string what);
+    logic [31:0] data;
+    int reads;
+    reads = 0;
+    do begin
+      repeat (4)
+        @(negedge clk_reg);
+      reg_read_word(ADDR_STATUS, data);
+      reads++;
+    end while (data[0] !== 1'b1 && reads < 40);
+    if (data[0] !== 1'b1) begin
+      fail($sformatf("%s: CORE_READY still 0 after %0d STATUS reads", what, reads));
+      return;
+    end
+    if (data !== expected)
+      fail($sformatf("%s: STATUS read %h once CORE_READY was 1, expected %h", what, data, expected));
+    else
+      reg_expect(ADDR_STATUS, expected, what);
+  endtask
+
+  // DROP_CLEAR set in the first, second or third clk_reg cycle after a
+  // register reset pulse shorter than a clk_reg cycle, and cleared in the
+  // cycle after its reg_ack. The pulses move over the clocks and the CTRL
+  // rounds, and their ends keep 0.3 ns from every clk_reg edge.
+  task automatic run_ctrl_register_reset();
+    string label;
+    real delay;
+    real width;
+    int cycle;
+    int kept;
+    logic [31:0] data;
+    bring_up();
+    kept = 0;
+    for (int trial = 0; trial < 96; trial++) begin
+      cycle = 1 + trial % 3;
+      delay = 0.3 + 24.4 * ((trial * 0.381966) - $floor(trial * 0.381966));
+      if (delay > 12.2 && delay < 12.8)
+        delay = delay + 0.6;
+      width = 0.6 + 23.8 * ((trial * 0.618034 + 0.2) - $floor(trial * 0.618034 + 0.2));
+      while (delay + width - 12.5 * $floor((delay + width) / 12.5) < 0.3 ||
+             delay + width - 12.5 * $floor((delay + width) / 12.5) > 12.2)
+        width = width + 0.5;
+      if (width >= reg_period)
+        width = width - 12.5;
+      label = $sformatf("pulse %0d, %0.2f ns wide, %0.2f ns after a falling edge of clk_reg, DROP_CLEAR in cycle %0d",
+                        trial, width, delay, cycle);
+
+      // a dropped frame
+      return_short_frame(3);
+      wait_return_taken(200, label);
+      repeat (4)
+        @(negedge clk_reg);
+      reg_expect(ADDR_STATUS, 32'h3, {label, ": STATUS before the pulse"});
+
+      // the pulse
+      repeat (trial % 11)
+        @(negedge clk_reg);
+      #(delay);
+      rst_reg_n <= 1'b0;
+      reg_req <= 1'b0;
+      register_reset_asserted();
+      #(width);
+      rst_reg_n <= 1'b1;
+      reg_in_reset = 0;
+      reg_release_time = $realtime;
+
+      // DROP_CLEAR set and cleared
+      wait_reg_cycle(cycle);
+      reg_chain = 1;
+      reg_write_word(ADDR_CTRL, CTRL_DROP_CLEAR, 1);
+      reg_chain = 0;
+      reg_write_word(ADDR_CTRL, 32'h0);
+      repeat (10)
+        @(negedge clk_reg);
+      reg_read_word(ADDR_STATUS, data);
+      if (data !== 32'h1) begin
+        kept++;
+        fail($sformatf("%s: STATUS read %h after DROP_CLEAR was set and cleared, expected 00000001", label, data));
+      end
+    end
+    $display("DROP_CLEAR after a register reset: 96 pulses, RX_DROP kept after %0d", kept);
+  endtask
+
+  // A core reset pulse, and a returned frame that ends on pair 0 offered
+  // from the release on. DROP_CLEAR is set in the first clk_reg cycle after
+  // the release and cleared in the cycle after its reg_ack. The core holds
+  // its copy of CTRL before it takes the frame.
+  task automatic run_ctrl_core_reset();
+    string label;
+    int hold;
+    real release_time;
+    real set_time;
+    real clear_time;
+    bring_up();
+    for (int trial = 0; trial < 24; trial++) begin
+      hold = 3 + trial % 7;
+      wait_core(trial % 5);
+      core_reset_request = hold;
+      wait (core_in_reset);
+      return_short_frame(0);
+      wait (!core_in_reset);
+      release_time = $realtime;
+
+      // DROP_CLEAR set and cleared
+      wait_reg_cycle(1);
+      reg_chain = 1;
+      reg_write_word(ADDR_CTRL, CTRL_DROP_CLEAR, 1);
+      set_time = $realtime;
+      reg_chain = 0;
+      reg_write_word(ADDR_CTRL, 32'h0);
+      clear_time = $realtime;
+      label = $sformatf("core reset %0d, %0d cycles wide, DROP_CLEAR set by %0.1f ns and cleared by %0.1f ns after the release",
+                        trial, hold, set_time - release_time, clear_time - release_time);
+      expect_status_ready(32'h1, label);
+      wait_return_taken(1, label);
+      repeat (trial % 9)
+        @(negedge clk_reg);
+    end
+  endtask
+
+  // DROP_CLEAR set, then cleared by a write 6 to 16 clk_reg cycles into a
+  // core reset. A returned frame that ends on pair 0, 1 or 2 is offered from
+  // the release on. The core takes the cleared value when it leaves reset,
+  // so the frame sets RX_DROP.
+  task automatic run_ctrl_write_in_reset();
+    string label;
+    int cycles;
+    int last_pair;
+    real start;
+    bring_up();
+    for (int trial = 0; trial < 33; trial++) begin
+      cycles = 6 + trial % 11;
+      last_pair = trial % 3;
+      label = $sformatf("write %0d clk_reg cycles into core reset %0d, fft_rx_last on pair %0d", cycles, trial, last_pair);
+      ctrl_write(CTRL_DROP_CLEAR);
+      wait_core(trial % 7);
+      core_reset_request = 2000;
+      wait (core_in_reset);
+      return_short_frame(last_pair);
+
+      // CTRL cleared in the reset
+      repeat (cycles)
+        @(negedge clk_reg);
+      start = $realtime;
+      reg_write_word(ADDR_CTRL, 32'h0, 1);
+      if ($realtime - start > 3.0 * reg_period + 0.01)
+        fail($sformatf("%s: the CTRL write took %0.1f ns, it must be acknowledged without waiting", label,
+                       $realtime - start));
+
+      // release with the frame offered
+      wait_core(trial % 4);
+      core_reset_hold = 1;
+      wait (!core_in_reset);
+      expect_status_ready(32'h3, label);
+      wait_return_taken(1, label);
+    end
+  endtask
+
+  // FRAME STARTS AFTER A REGISTER RESET
+  // The last sample of a lone frame is accepted at a chosen rising edge of
+  // clk_core, counted from the fall of rst_reg_n: edge 1 is the first one
+  // after the fall, edge 0 the last one before it. The outcome is 0 for a
+  // frame held until ENABLE is written again, 1 for a frame sent that
+  // started after the fall and 2 for one whose first pair left before it.
+  task automatic reset_against_last_sample(int offset, real phase, real width, output int outcome);
+    string label;
+    longint frame;
+    longint fall_cycle;
+    real fall_time;
+    int lead;
+    int edge_seen;
+    bit started;
+    label = $sformatf("last sample at edge %0d from the fall of rst_reg_n, %0.2f of a cycle after an edge", offset, phase);
+    outcome = 0;
+    frame = model.accepted / FRAME_SAMPLES;
+    feed(FRAME_SAMPLES - 1);
+    wait_samples(model.accepted + FRAME_SAMPLES - 1, 500, label);
+    lead = (offset < 0) ? 12 - offset : 12;
+    fall_time = 0.0;
+    fall_cycle = 0;
+
+    // the last sample and the reset
+    @(posedge clk_core);
+    fork
+      begin
+        repeat (lead + offset - 1)
+          @(posedge clk_core);
+        feed(1);
+      end
+      begin
+        #((lead + phase) * core_period);
+        fall_time = $realtime;
+        fall_cycle = core_cycle;
+        rst_reg_n <= 1'b0;
+        reg_req <= 1'b0;
+        register_reset_asserted();
+        #(width);
+        rst_reg_n <= 1'b1;
+        reg_in_reset = 0;
+        reg_release_time = $realtime;
+      end
+    join
+    wait_core(2 * FRAME_CYCLES + 200);
+
+    // checks at the ports
+    if (!frame_last_time.exists(frame)) begin
+      fail($sformatf("%s: the last sample of frame %0d was not accepted", label, frame));
+      return;
+    end
+    edge_seen = int'($floor((frame_last_time[frame] - fall_time) / core_period)) + 1;
+    if (edge_seen != offset)
+      fail($sformatf("%s: the last sample was accepted at edge %0d instead", label, edge_seen));
+    started = frame_start_take.exists(frame);
+    if (started)
+      outcome = (frame_start_take[frame] <= fall_cycle) ? 2 : 1;
+    if (started && !frame_end_take.exists(frame))
+      fail($sformatf("%s: frame %0d was cut after the register reset", label, frame));
+    if (edge_seen >= 4 && started)
+      fail($sformatf("%s: frame %0d was sent, its first pair %0d cycles after the fall of rst_reg_n", label, frame,
+                     frame_start_take[frame] - fall_cycle));
+
+    // the register domain back
+    ctrl_write(CTRL_ENABLE);
+    wait_quiet(2000, label);
+  endtask
+
+  task automatic run_register_reset_bound();
+    int offsets [$];
+    real phases [3];
+    int outcome;
+    int last_sent;
+    int first_held;
+    bit early_seen;
+    string outcomes;
+    bring_up();
+    make_prototype(0, 0);
+    coef_write_range(0, COEF_WORDS);
+    ctrl_write(CTRL_ENABLE);
+    set_traffic(SOURCE_FULL, STYLE_RANDOM, READY_HIGH, 100);
+    fft_latency = 40;
+    offsets = '{-2 * FRAME_CYCLES, -FRAME_CYCLES - 40};
+    for (int offset = -10; offset <= 10; offset++)
+      offsets.push_back(offset);
+    phases = '{0.1, 0.5, 0.9};
+    early_seen = 0;
+    foreach (phases[p]) begin
+      last_sent = offsets[0] - 1;
+      first_held = offsets[offsets.size() - 1] + 1;
+      outcomes = "";
+      foreach (offsets[index]) begin
+        reset_against_last_sample(offsets[index], phases[p], 4.0 + 17.0 * (index % 3), outcome);
+        outcomes = {outcomes, (outcome == 2) ? "f" : ((outcome == 1) ? "s" : "h")};
+        if (outcome == 0 && offsets[index] < first_held)
+          first_held = offsets[index];
+        if (outcome != 0 && offsets[index] > last_sent)
+          last_sent = offsets[index];
+        if (outcome == 2)
+          early_seen = 1;
+      end
+      $display("register reset against the last sample, phase %0.2f: sent up to edge %0d, held from edge %0d, bound edge 4",
+               phases[p], last_sent, first_held);
+      $display("  edges %0d, %0d, -10 to 10: %s (f first pair before the fall, s sent, h held)", offsets[0], offsets[1],
+               outcomes);
+    end
+    if (!early_seen)
+      fail("no frame had its first pair out before the fall of rst_reg_n, so frames in flight were not checked");
   endtask
 
   // FFT RETURN
