@@ -58,9 +58,7 @@
       "+test=resets",
       "+test=reset_sweep",
       "+test=control_reset",
-      "+test=ctrl_register_reset",
-      "+test=ctrl_core_reset",
-      "+test=ctrl_write_in_reset",
+      "+test=ctrl_at_resets",
       "+test=register_reset_bound",
       "+test=fft_return",
       "+test=frames"

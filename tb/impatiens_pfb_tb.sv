@@ -333,9 +333,7 @@ module impatiens_pfb_tb #(
       "resets": run_resets();
       "reset_sweep": run_reset_sweep();
       "control_reset": run_control_reset();
-      "ctrl_register_reset": run_ctrl_register_reset();
-      "ctrl_core_reset": run_ctrl_core_reset();
-      "ctrl_write_in_reset": run_ctrl_write_in_reset();
+      "ctrl_at_resets": run_ctrl_at_resets();
       "register_reset_bound": run_register_reset_bound();
       "fft_return": run_fft_return();
       "frames": run_frames();
@@ -2134,14 +2132,13 @@ module impatiens_pfb_tb #(
   // register reset pulse shorter than a clk_reg cycle, and cleared in the
   // cycle after its reg_ack. The pulses move over the clocks and the CTRL
   // rounds, and their ends keep 0.3 ns from every clk_reg edge.
-  task automatic run_ctrl_register_reset();
+  task automatic ctrl_register_reset_cases();
     string label;
     real delay;
     real width;
     int cycle;
     int kept;
     logic [31:0] data;
-    bring_up();
     kept = 0;
     for (int trial = 0; trial < 96; trial++) begin
       cycle = 1 + trial % 3;
@@ -2197,13 +2194,12 @@ module impatiens_pfb_tb #(
   // from the release on. DROP_CLEAR is set in the first clk_reg cycle after
   // the release and cleared in the cycle after its reg_ack. The core holds
   // its copy of CTRL before it takes the frame.
-  task automatic run_ctrl_core_reset();
+  task automatic ctrl_core_reset_cases();
     string label;
     int hold;
     real release_time;
     real set_time;
     real clear_time;
-    bring_up();
     for (int trial = 0; trial < 24; trial++) begin
       hold = 3 + trial % 7;
       wait_core(trial % 5);
@@ -2234,12 +2230,11 @@ module impatiens_pfb_tb #(
   // core reset. A returned frame that ends on pair 0, 1 or 2 is offered from
   // the release on. The core takes the cleared value when it leaves reset,
   // so the frame sets RX_DROP.
-  task automatic run_ctrl_write_in_reset();
+  task automatic ctrl_write_in_reset_cases();
     string label;
     int cycles;
     int last_pair;
     real start;
-    bring_up();
     for (int trial = 0; trial < 33; trial++) begin
       cycles = 6 + trial % 11;
       last_pair = trial % 3;
@@ -2266,6 +2261,14 @@ module impatiens_pfb_tb #(
       expect_status_ready(32'h3, label);
       wait_return_taken(1, label);
     end
+  endtask
+
+  // Cases (a), (b) and (c) in one run, since sign-off takes at most twelve
+  task automatic run_ctrl_at_resets();
+    bring_up();
+    ctrl_register_reset_cases();
+    ctrl_core_reset_cases();
+    ctrl_write_in_reset_cases();
   endtask
 
   // FRAME STARTS AFTER A REGISTER RESET
