@@ -30,6 +30,8 @@ set_keep_hierarchy -all -across
 set_reset_inputs {rst_core_n rst_reg_n}
 read_rtl -top impatiens_pfb -parameter L=$::env(PFB_LANES) {*}$::env(RTL_FILES)
 link_design impatiens_pfb
+# The constraints leave out what names mapped registers, which do not exist yet.
+set netlist_unmapped 1
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # The lanes' adder stages sit within a few percent of the clock by the
