@@ -76,3 +76,18 @@ set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_core] 
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+
+# The register domain's view of the core reset clears and releases the core's
+# reset synchronizer. Its two-flop synchronizer passes an assertion to the
+# register block no sooner than one clk_reg period after the view's reset
+# synchronizer falls, so the core's reset synchronizer is cleared within that
+# period if this crossing is, and the view lies within the core reset. The
+# bound is one clk_reg period, or the mode's crossing bound if that is longer.
+# Synthesis reads this file before the registers exist and leaves it out there
+# (the synthesis script sets netlist_unmapped).
+set view_bound [expr {max($crossing_bound, 25.0)}]
+if {![info exists netlist_unmapped]} {
+  set_max_delay -ignore_clock_latency $view_bound \
+    -from [get_cells {u_core_reset_catch.second_stage* u_core_reset_reg_sync.second_stage*}] \
+    -to [get_cells {u_core_reset.first_stage* u_core_reset.second_stage*}]
+}
