@@ -247,6 +247,56 @@ detailed_route -output_drc $reports/eco_route_drc.rpt {*}$::env(ECO_ROUTE_ARGS)
 
 source $::env(ECO_REPAIR_TCL)
 
+# LEAF BUFFERS AFTER THE KIT UPDATE
+# The raised wire capacitance and the new routes raise single leaves' clock
+# pin slew by up to a third over the frozen level's. A clk_core leaf buffer
+# whose pins read over its bound at the slow corner on the extracted routes
+# is sized one step up, placed legally with every other cell held, and its
+# nets are routed again. On trial F4's ECO level the three worst leaves read
+# 0.249 to 0.253 ns at ss and 148.6 to 152.9 ps at tt in sign-off, against
+# its 150 ps. Sign-off's extraction read one clkbuf_4 leaf 14% slower than
+# this session's (0.251 against 0.219 ns, clock_gate_97_5_leaf_0 in trial
+# F8), and no leaf of the other sizes over 12%, so a clkbuf_4 leaf has the
+# lower bound (runs/reset-1.rst).
+set leaf_eco_slew [dict create sky130_fd_sc_hd__clkbuf_4 0.205 sky130_fd_sc_hd__clkbuf_8 0.235]
+source [file join [file dirname [info script]] leaf_sizing.tcl]
+extract_parasitics -ext_model_file $::env(ECO_RC_RULES)
+write_spef $::env(ECO_RESULTS)/eco_leaf_sizing.spef
+read_spef $::env(ECO_RESULTS)/eco_leaf_sizing.spef
+set next_size [dict create sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 \
+  sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16]
+set resized_leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clock_*_leaf_* [$inst getName]]} { continue }
+  set own [[$inst getMaster] getName]
+  if {![dict exists $next_size $own] || [leaf_pin_slew $inst] <= [dict get $leaf_eco_slew $own]} { continue }
+  set_leaf_master $inst [[ord::get_db] findMaster [dict get $next_size $own]]
+  lappend resized_leaves $inst
+  puts "ECO: [$inst getName] sized up from [string map {sky130_fd_sc_hd__ {}} $own] for its clock pin slew"
+}
+if {[llength $resized_leaves] > 0} {
+  global_route -start_incremental
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $resized_leaves $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $resized_leaves {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports/eco_route_drc.rpt {*}$::env(ECO_ROUTE_ARGS)
+}
+
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 3} {
   repair_antennas sky130_fd_sc_hd__diode_2 -diode_only

@@ -21,8 +21,12 @@ global leaf_route_slew leaf_fixed_slew leaf_sizes
 # raise single leaves' slew by up to 34%. A target of 0.20 ns at the slow
 # corner gave 142.4 ps at most at the typical corner on the ECO level
 # against sign-off's 150 ps, and its leaves took 0.64 mW less on the workload
-# than trial X17's at 0.175 ns (runs/crosstalk-3.rst, trial X24).
-set leaf_route_slew 0.20
+# than trial X17's at 0.175 ns (runs/crosstalk-3.rst, trial X24). At 0.21 ns
+# the leaves took 0.45 mW less at the frozen level and 0.38 mW less at the
+# ECO level than at 0.20 ns, whose ECO level then stood 0.02 mW under the
+# 270 mW goal (runs/reset-1.rst, trials F4 and F6); the ECO sizes up the
+# leaves that its raised capacitance takes past its own bound (flow/eco.tcl).
+set leaf_route_slew 0.21
 # A leaf that clocks a register fixed beside an SRAM pin or a port keeps
 # 0.175 ns. Such leaves reach the macros' edges over long resistive nets: at
 # 0.19 ns one of them (a clkbuf_8 whose net spans 85 by 278 um) read 0.222 ns
