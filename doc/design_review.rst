@@ -39,10 +39,10 @@ The plan now describes the design as built.
   L = 8 port 1 of the delay-line and coefficient banks is deselected with all
   its address pins tied, so the tied pins hold. The held COEF_DATA fields load
   only in their own state, so an access open at a reset of either domain is
-  still done in full with the host's values or not at all, as R4 requires. A
-  CTRL write in the first two cycles after a register reset is acknowledged
-  at once, but the core's copy keeps ENABLE low until a round brings the
-  write, so no frame starts on an older value.
+  still done in full with the host's values or not at all, as R4 requires.
+  The reading also passed the acknowledge without waiting of a CTRL write in
+  the first two cycles after a register reset, which R24 later showed to be
+  a fault.
 - Budgets found no fault. From the COEF_DATA request rising, the core needs
   at most two synchronizer cycles, 64 compute cycles at L = 16, the grant
   cycle and five cycles to its acknowledge. That is 72 clk_core cycles
@@ -360,3 +360,46 @@ The Status column says whether each covering test or run has been run.
      - run: exact counts 156 and 154 on release 1.1 (the sampled ones were
        180 and 172), 1 and 1 on trial X6, 0 and 0 on trials X17 and X24
        and in run signoff-6
+   * - R23
+     - The register reset cleared the core's copy of CTRL and the core side
+       of a coefficient access asynchronously, while the sequencer, which
+       only the core reset clears, samples ENABLE and the pending access in
+       the same clk_core cycle. rst_reg_n falling inside the setup window of
+       the edge that starts frame 28 sets frame_start while running and the
+       frame count take no start, so a stride permutation half stays
+       reserved and no frame starts again until a core reset. Falling at the
+       grant of a write to word 257, it takes the grant into the coefficient
+       select and write flags while address and data stay those of the
+       lanes and the last access, so word 1 is overwritten.
+     - high
+     - The register reset reaches the core as the level register_alive
+       through a two-flop synchronizer on clk_core and clears the copy and
+       the access side on a clock edge. The control word has no reset and
+       loads in a cycle of its own ahead of its request. The register domain
+       sees rst_core_n through a reset synchronizer and a plain synchronizer,
+       so no rst_core_n assertion reaches the register block's logic between
+       edges. The interface specification bounds the last frame start.
+     - a register listing by reset and clock before and after the change
+       (runs/reset-1.rst); the bench run register_reset_bound
+     - listing run: 20 edges between reset groups on clk_core before, none
+       after; register_reset_bound passes with frames held from the second
+       edge and fails on a copy with three more synchronizer stages. The
+       hang and the overwritten word need a metastable edge and were not
+       simulated
+   * - R24
+     - A CTRL write was acknowledged without waiting while the register
+       side's view of the core reset read "in reset", and that view differed
+       from the core's own reset in three windows: for two clk_reg cycles
+       after every register reset (the view's synchronizer was cleared by
+       it), between the core's release and the view's, and for a round that
+       had started during the core reset, before the write, which the core
+       then loaded on leaving reset. A write of DROP_CLEAR around either reset
+       was lost, and STATUS showed or hid RX_DROP against the written value.
+     - medium
+     - The view is cleared by rst_core_n alone. The core is released only
+       after the view, no round runs while the view reads "in reset", and the
+       core raises fft_rx_ready only once it holds the first round's word.
+     - the bench run ctrl_at_resets, cases (a), (b) and (c)
+     - failed before the change (cases run alone), passes after it in both
+       simulators and at L = 8
+

@@ -247,8 +247,10 @@ At power-up we expect this order:
 
 1. Assert both resets with both clocks running.
 2. Release rst_core_n together with the FFT engine's reset, and rst_reg_n,
-   in either order. smp_ready rises within 270 clk_core cycles of
-   rst_core_n, once the delay line is cleared.
+   in either order. smp_ready rises within 4 clk_reg cycles plus 270
+   clk_core cycles of rst_core_n, once the delay line is cleared, and
+   fft_rx_ready once the core holds CTRL from the register domain, which
+   needs rst_reg_n released.
 3. Write the coefficients, then CTRL with ENABLE set. No frame starts before
    ENABLE is set, and a COEF_DATA access is acknowledged only once the core
    is out of reset.

@@ -435,6 +435,34 @@ synchronizers are bypassed so that the tester owns the resets. Either domain
 can be reset alone, and the interface specification, section Resets, gives
 what is seen at the ports.
 
+An asynchronous assertion lands between clock edges, so a register that it
+clears must not feed, in the same cycle, a register on that clock that it
+leaves running. Each reset therefore reaches the other domain's logic only
+through a synchronizer.
+
+- The register domain sees rst_core_n through a reset synchronizer of its
+  own followed by a two-flop synchronizer. This view is asserted two or three
+  clk_reg cycles after rst_core_n falls and released four cycles after it
+  rises. No clk_reg register is cleared by rst_core_n except the reset
+  synchronizer's two flops.
+- The core reset is asserted with the first of these stages and released two
+  clk_core cycles after the view, so the view lies within the core reset at
+  both ends. smp_ready rises at most 4 clk_reg cycles plus 270 clk_core
+  cycles after rst_core_n rises. The crossing from the view into the core's
+  reset synchronizer is bounded to one clk_reg period in the constraints,
+  since the view's synchronizer passes an assertion to the register block
+  no sooner than that. The view's flops stay by the register block: placed
+  at the core reset they drew the clk_reg tree to the core's centre, for
+  about 2 mW on the workload.
+- The register reset reaches the core as a level (register_alive) through a
+  two-flop synchronizer on clk_core, which clears the core's copy of CTRL and
+  the core side of a coefficient access synchronously. The last frame can
+  start at the fourth clk_core edge after rst_reg_n falls, with one edge
+  allowed for the synchronizer to settle.
+
+The run record reset-1 lists the registers that each reset clears and what
+they feed, before and after this structure.
+
 Control word
 ~~~~~~~~~~~~
 
@@ -447,22 +475,29 @@ The core works from its own copy of CTRL, which crosses as one word.
   when the request arrives, then raises its acknowledge.
 - A CTRL write is acknowledged on the register port once a round that began
   after the write has completed, so the core holds the written value. While
-  the core is in reset the write is acknowledged without waiting.
-- The register reset is also synchronized into the core domain. It clears the
-  core's copy of CTRL at once, so the core starts no new frame from the moment
-  the register domain enters reset.
-- The register side takes the core to be in reset until it has seen the core
-  alive through a synchronizer, which a register reset also clears. A CTRL
-  write in the first two cycles after the register reset releases is
-  therefore acknowledged without waiting. Until a round brings the written
-  value the core's copy holds its reset value with ENABLE low, so no frame
-  starts on an older value.
+  the register side's view of the core reset is asserted the write is
+  acknowledged without waiting, and no round runs.
+- The word is loaded in a cycle of its own, one clk_reg cycle ahead of the
+  request, and has no reset. A register reset therefore never changes it while
+  the core may still load it for a request raised before the reset.
+- The word takes CTRL as it stood before a write in its load cycle, and a
+  register access waits out the cycle in which a round starts. A write is
+  thus carried by a round only if it was taken before the round began, so a
+  write acknowledged without waiting just before the view's release is held
+  by the core before a write that follows its reg_ack.
+- The register reset clears the core's copy of CTRL through the core's
+  synchronizer of register_alive, two or three clk_core cycles after it is
+  asserted.
 
-A core reset alone returns the core's copy to its reset value. The next round
-of the handshake loads it again, so an enabled block resumes without a new
-write. A register reset alone clears the copy through the synchronized
-register reset, and the rounds that follow the release carry the default
-value.
+A core reset alone returns the core's copy to its reset value. The core is
+released only after the register side's view, and the first round starts
+after that view is released, so the word that the core loads first holds
+every write acknowledged until then. Until that round the core keeps
+fft_rx_ready low, and ENABLE is low, so neither a returned pair nor a frame
+start can act on an older value. A register reset alone clears the copy, and
+the rounds that follow the release carry the default value. The register
+side's view of the core reset is not cleared by a register reset, so a CTRL
+write right after a register reset waits for the core as usual.
 
 The continuous rounds replace a toggle per CTRL write, which a reset of one
 domain alone could leave out of step with the other (the design review,
@@ -498,11 +533,15 @@ handshake.
 
 An access that is open at a reset of either domain is therefore done in full
 with the host's values or not done at all. After a core reset it is done once
-the core leaves reset. The core side of the access (its request
-synchronizer, grant delay and acknowledge) is cleared by a reset of either
-domain, so a request that a register reset dropped is never acknowledged into
-the access that follows it, however short the reset (finding R14 of the design
-review).
+the core leaves reset. The core side of the access (its grant delay,
+busy flag and acknowledge) is cleared by a reset of either domain, the register
+reset through the core's synchronizer of register_alive, which also holds off
+the grant while it is low. A request that a register reset dropped is
+therefore never acknowledged into the access that follows it, however short
+the reset (finding R14 of the design review). The core can still grant the
+dropped request in the two or three cycles before that synchronizer falls,
+with the held fields unchanged, so the access is then done in full and not
+acknowledged.
 
 Core state after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -581,11 +620,12 @@ tap's mean, each early tap gets one pad buffer or delay cell and a tap
 buffer size that make up its lead, and all are resized toward the mean of
 all registers. The leaves are sized on the Liberty tables alone at that
 point. Once the clock nets are routed, each leaf that drives registers
-takes the smallest of clkbuf_4, clkbuf_8 and its own size that keeps its
-clock pins within 0.175 ns at ss, first on the global routes and then on
-the extracted detailed routes, where its nets are routed again. That stands
-for about 108 ps at tt, within sign-off's 150 ps with room for the ECO's
-raised wire capacitance. clk_reg has 153 registers in the south band and
+takes the smallest of clkbuf_4, clkbuf_8 and clkbuf_16 that keeps its
+clock pins within 0.21 ns at ss (0.175 ns for a leaf of registers fixed
+beside an SRAM pin or a port), first on the global routes and then on the
+extracted detailed routes, where its nets are routed again. That stands
+for about 130 ps at tt, within sign-off's 150 ps. The ECO sizes up the
+leaves that its raised wire capacitance takes past its own bound. clk_reg has 153 registers in the south band and
 gets its tree from the tree builder.
 
 Release 1.1's first tree formed the taps within three classes of their
@@ -908,6 +948,9 @@ The ECO (``make eco``) runs on the frozen final database that make built.
   from an incremental global route.
 - Slew, capacitance, setup and hold are repaired on wires extracted with the
   raised slow-corner rules, with the repair margins of the frozen flow.
+- Each clk_core leaf buffer whose clock pins read over 0.235 ns at ss on
+  the extracted routes (0.205 ns for a clkbuf_4) is sized one step up,
+  placed with every other cell held, and its nets are routed again.
 - Antennas are repaired with diodes, the fillers go back, and the flow's
   final report and GDS steps run on the updated kit's Liberty and layer RC.
 
