@@ -132,3 +132,45 @@ foreach second [$block getInsts] {
 if {$moved == 0} {
   error "Reset synchronizers: none found"
 }
+
+# CORE RESET VIEW
+# The register domain's view of the core reset (u_core_reset_catch and
+# u_core_reset_reg_sync) is clocked by clk_reg and read by the register
+# block. Left to the placer it sat by the rst_core_n pin, 1.9 mm from the
+# register block, and clk_reg's insertion delay at ss rose from about 1.4 to
+# 3.84 ns. Its flops and test bypass join u_register_reset, so that the long
+# wire is its crossing into the core reset, which the constraints bound to a
+# clk_reg period.
+set anchor NULL
+foreach inst [$block getInsts] {
+  if {[regexp {^u_register_reset\.second_stage} [$inst getName]]} { set anchor $inst }
+}
+if {$anchor eq "NULL"} {
+  error "Reset synchronizers: u_register_reset has no second stage"
+}
+lassign [$anchor getLocation] x y
+set view {}
+foreach inst [$block getInsts] {
+  if {![regexp {^u_core_reset_(catch|reg_sync)\.(first|second)_stage} [$inst getName] -> unit stage]} { continue }
+  lappend view $inst
+  if {$unit eq "catch" && $stage eq "second"} {
+    lappend view {*}[bypass_of [output_of $inst]]
+  }
+}
+if {[llength $view] < 5} {
+  error "Reset synchronizers: [llength $view] cells of the core reset view found, 5 expected"
+}
+foreach inst $view {
+  if {[$inst getPlacementStatus] in {FIRM LOCKED}} { continue }
+  $inst setLocation $x $y
+  if {[$inst getRegion] ne "NULL"} { [$inst getRegion] removeInst $inst }
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $region addInst $inst
+      }
+    }
+  }
+}
+puts [format "Reset synchronizers: the core reset view's %d cells moved to u_register_reset at (%.0f, %.0f)" \
+  [llength $view] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
