@@ -155,42 +155,48 @@ that corner's Liberty loaded, so the fast view keeps the fast corner's
 delays: chn_valid's clock-to-output arc starts at 1.582 ns in the fast view
 of the frozen level, against 4.458 ns in the slow one.
 
-Release 1.2's views, built by run signoff-6 (runs/release-1.2.rst) from a
-clean checkout, give these insertion delays, read in the same way (the
-first entry of each table, at input transition 0):
+Release 1.3's views, built by run signoff-7 from a clean checkout, give
+these insertion delays, read in the same way (the first entry of each
+table, at input transition 0), with release 1.2's (signoff-6) beside them:
 
 .. list-table::
    :header-rows: 1
 
    * - Level and corner
-     - clk_core, release 1.2 (ns)
-     - clk_reg, release 1.2 (ns)
+     - clk_core, release 1.3 (ns)
+     - clk_reg, release 1.3 (ns)
+     - clk_core and clk_reg, release 1.2 (ns)
    * - frozen, ss_100C_1v60
-     - 3.071 to 3.729
-     - 1.279 to 1.363
+     - 3.124 to 3.860
+     - 1.272 to 1.340
+     - 3.071 to 3.729, 1.279 to 1.363
    * - frozen, tt_025C_1v80
-     - 1.705 to 2.070
-     - 0.723 to 0.776
+     - 1.718 to 2.128
+     - 0.720 to 0.762
+     - 1.705 to 2.070, 0.723 to 0.776
    * - frozen, ff_n40C_1v95
-     - 1.120 to 1.353
-     - 0.492 to 0.527
+     - 1.127 to 1.383
+     - 0.491 to 0.519
+     - 1.120 to 1.353, 0.492 to 0.527
    * - ECO, ss_100C_1v60
-     - 3.194 to 3.964
-     - 1.308 to 1.398
+     - 3.243 to 4.058
+     - 1.300 to 1.377
+     - 3.194 to 3.964, 1.308 to 1.398
    * - ECO, tt_025C_1v80
-     - 1.771 to 2.197
-     - 0.739 to 0.796
+     - 1.780 to 2.239
+     - 0.736 to 0.782
+     - 1.771 to 2.197, 0.739 to 0.796
    * - ECO, ff_n40C_1v95
-     - 1.159 to 1.428
-     - 0.502 to 0.540
+     - 1.164 to 1.448
+     - 0.502 to 0.533
+     - 1.159 to 1.428, 0.502 to 0.540
 
-Against release 1.1 the latest clk_core arrival in the ECO level's slow
-view moved from 3.883 to 3.964 ns (the frozen level's from 3.723 to 3.729
-ns), and clk_reg arrives 0.01 to 0.06 ns later at every corner on both
-levels: a top balanced to release 1.1's views must check its balance
-again. On the same layout the project's clock
-check gives the latest clk_core arrival at ss as 3.991 ns frozen and 4.239
-ns after the ECO, against 3.986 and 4.155 ns in release 1.1.
+Against release 1.2 the latest clk_core arrival in the ECO level's slow view
+moved from 3.964 to 4.058 ns and the earliest from 3.194 to 3.243 ns: the
+clock leaves are sized to 0.21 ns at ss in place of 0.20 ns, for the ECO
+level's power goal. A top balanced to release 1.2's views must check its
+balance again. On the same layout the project's clock check gives the latest
+clk_core arrival at ss as 4.129 ns frozen and 4.339 ns after the ECO.
 
 A top balanced to release 1.0 must be balanced again for release 1.1. Its
 clk_core arrives about 2.1 ns earlier at ss in the views, and the swing of
@@ -223,7 +229,8 @@ Sign-off's own timing, with the 5% derates and extracted wires, gives
 clk_core a mean arrival of 3.620 ns at ss on release 1.1's frozen level
 and 3.788 ns on its ECO level (signoff-3), against 5.603 ns on route-5;
 release 1.2 gives 3.611 and 3.794 ns (signoff-6), with the port registers
-within 0.204 and 0.250 ns of their mean. The port budgets count from the
+within 0.204 and 0.250 ns of their mean, and release 1.3 gives 3.682 ns on
+the frozen level (signoff-7), with the port registers within 0.176 ns. The port budgets count from the
 mean arrival at the block's port registers, so the top must balance against
 this delay:
 
@@ -372,38 +379,42 @@ What rests on an estimate
 Crosstalk
 ---------
 
-Release 1.2 analyses crosstalk on the block's routed wires with the layout
-tool's model (``make crosstalk``, ``make crosstalk_eco``, ``make
+From release 1.2 on, crosstalk is analysed on the block's routed wires with
+the layout tool's model (``make crosstalk``, ``make crosstalk_eco``, ``make
 crosstalk_through``, ``make crosstalk_through_eco``; the README says what it
-covers). It is not a sign-off check. Figures of release 1.2's layout (run
-signoff-6, runs/release-1.2.rst), against release 1.1
-(runs/crosstalk-0.rst):
+covers). It is not a sign-off check. Figures of release 1.3's layout (run
+signoff-7, runs/reset-1.rst), against release 1.2 (signoff-6):
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Frozen, signoff-6 (release 1.1)
-     - ECO, signoff-6 (release 1.1)
+     - Frozen, signoff-7 (signoff-6)
+     - ECO, signoff-7 (signoff-6)
    * - nets into SRAM pins that neighbours could flip
-     - 0 (156)
-     - 0 (154)
-   * - the same with the 442 repeaters at the SRAM pins taken out
-     - 0
-     - 0
+     - 0 (0)
+     - 0 (0)
+   * - the same with the 467 repeaters at the SRAM pins taken out (442 in
+       release 1.2)
+     - 5 (0)
+     - 5 (0)
    * - setup at ss, func, with crosstalk
-     - +0.114 ns (-6.103)
-     - +0.088 ns (-6.551)
+     - -0.512 ns on 57 ends (+0.114 ns)
+     - -0.981 ns on 204 ends (+0.088 ns)
    * - hold with crosstalk, worst corner (ff)
-     - +0.064 ns (-0.041)
-     - +0.078 ns (-0.042)
+     - +0.043 ns (+0.064 ns)
+     - +0.036 ns (+0.078 ns)
    * - clk_core insertion delay / skew at ss, with and without crosstalk
-     - 3.991 / 0.691 ns
-     - 4.239 / 0.808 ns
+     - 4.129 / 0.773 ns
+     - 4.339 / 0.855 ns
 
-Setup with crosstalk at ss is the closest margin at both levels: crosstalk
-takes 1.241 ns frozen and 0.765 ns on the ECO level from the worst path's
-quiet slack. The block's port paths were not read apart from the rest.
+Setup with crosstalk at ss is missed at both levels of release 1.3 and
+listed in signoff/pending: crosstalk takes 1.576 ns frozen and 1.731 ns on
+the ECO level from the worst path's quiet slack (+1.064 and +0.750 ns). The
+frozen level's worst end is the scan output scan_out[7], from a coefficient
+bank's access word, and the next are the coefficient write data into bank
+3. A top that reads these paths with its own crosstalk analysis will see
+them. The block's port paths were not read apart from the rest.
 
 The FFT engine abuts both edges of the notch. The router keeps a block
 wire's centre line at least 0.51 um off the die's edge (0.690 um on the
