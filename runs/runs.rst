@@ -285,6 +285,28 @@ macros over the L-shaped core.
      - 0 / 0
      - 1,021,392 / 1,047,456
      - 53.4% / 53.8%
+   * - F1 to F10
+     - 8c055a0 (F1 ba6263d)
+     - layout trials of the reset change, frozen and ECO levels
+       (runs/reset-1.rst)
+     - see the record
+     -
+     -
+     - not recorded
+     -
+     -
+     -
+   * - signoff-7
+     - 8c055a0 (flow of 8af8a3b)
+     - clean-checkout ``make signoff``, both levels (runs/reset-1.rst)
+     - +0.924 / +0.538; -0.512 / -0.981 with crosstalk (the layout
+       tool's reading at ss)
+     - 0
+     - +0.093 / +0.075; +0.043 / +0.036 with crosstalk (ff, layout tool)
+     - not recorded
+     - 0 / 0
+     - 1,018,522 / 1,044,205
+     - 53.4% / 53.7%
 
 Records:
 
@@ -330,6 +352,10 @@ Records:
   victim count through the repeaters at the SRAM pins
 - release-1.2.rst, the clean-checkout sign-offs of release 1.2 (signoff-4,
   not released, signoff-5 and signoff-6) and its release runs
+- reset-1.rst, the two reset faults and their mends, the register listing by
+  reset before and after (reset-1-before.txt and reset-1-after.txt, written
+  by scripts/reset_domains.py), the bench runs, the layout trials F1 to F10
+  and the clean-checkout sign-off of release 1.3 (signoff-7)
 
-The pictures of release 1.2's two levels (signoff-6), drawn
+The pictures of release 1.3's two levels (signoff-7), drawn
 from their GDS, are in images/. Short report excerpts stand in the records themselves.
