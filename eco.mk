@@ -74,7 +74,7 @@ ECO_STEP = rm -rf $(ECO_RESULTS) $(ECO_REPORTS) && mkdir -p $(ECO_REPORTS) \
 
 $(STAMPS)/eco.sha256: $(STAMPS)/6_report.sha256 $(STAMPS)/kit_update.sha256 FORCE
 	$(call if_changed,eco,$(RESULTS)/6_final.odb $(ECO_KIT_FILES) $(SRAM_LIB) $(FLOW_SDC_FILES) flow/eco.tcl \
-	  flow/tie_padding.tcl flow/leaf_sizing.tcl $(ECO_REPAIR_FILES),$(ECO_STEP))
+	  flow/tie_padding.tcl flow/leaf_sizing.tcl flow/power_recovery.tcl $(ECO_REPAIR_FILES),$(ECO_STEP))
 
 # The flow's final report and GDS steps, on the ECO's database, with the
 # updated kit's Liberty, layer RC and slow-corner rules.

@@ -1,6 +1,6 @@
 # The flow sources this from its detailed-route hook, inside a procedure, and
 # the procedure below shares these names.
-global recovery_setup_slack recovery_slew
+global recovery_setup_slack recovery_slew recovery_dont_use recovery_skip_untimed
 
 # POWER RECOVERY ON THE EXTRACTED ROUTES
 
@@ -17,6 +17,11 @@ global recovery_setup_slack recovery_slew
 # fall.
 set recovery_setup_slack 1.0
 set recovery_slew 0.4
+# The ECO sets these two: cells that the updated kit bans are never chosen,
+# and with recovery_skip_untimed at 1 a cell whose output the timer does not
+# time (a constant net, whose slew it does not read) is left alone.
+set recovery_dont_use {}
+set recovery_skip_untimed 0
 
 proc recovery_output {inst} {
   foreach iterm [$inst getITerms] {
@@ -75,6 +80,7 @@ proc recover_power {stage} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {![recovery_candidate $inst]} { continue }
     set out [recovery_output $inst]
+    if {$::recovery_skip_untimed && [recovery_slack $out] >= 1e8} { continue }
     if {[recovery_slack $out] < $::recovery_setup_slack} { continue }
     set own [$inst getMaster]
     regexp {^(.*)_(\d+)$} [$own getName] -> kind size
@@ -83,7 +89,7 @@ proc recover_power {stage} {
     foreach smaller {1 2 4 6 8 12} {
       if {$smaller >= $size} { break }
       set master [$db findMaster ${kind}_$smaller]
-      if {$master eq "NULL"} { continue }
+      if {$master eq "NULL" || [lsearch -exact $::recovery_dont_use [$master getName]] >= 0} { continue }
       $inst swapMaster $master
       if {[recovery_slack $out] >= $::recovery_setup_slack && [recovery_load_slew $net] <= $slew_bound} {
         lappend changed $inst
