@@ -40,10 +40,14 @@ source [file join [file dirname [info script]] tie_padding.tcl]
 
 # REPLACEMENTS
 
-# Each banned cell takes the smallest allowed drive of its own family. The
-# design uses no mux4, xor3 or xnor3 and no flop without an x2 twin, so no
-# banned cell needs a decomposition; one that has no allowed twin stops the
-# ECO here.
+# A banned clock buffer or clock inverter off the clock nets takes the plain
+# buffer or inverter of the same drive, which has the same function and
+# footprint (clkbuf_1 to buf_1, clkinv_1 to inv_1): the hold and repair
+# buffers among them keep their size and drive, and the next drive of their
+# own family cost more power on the workload. Every other banned cell takes
+# the smallest allowed drive of its own family. The design uses no mux4,
+# xor3 or xnor3 and no flop without an x2 twin, so no banned cell needs a
+# decomposition; one that has no allowed twin stops the ECO here.
 set library_cells {}
 foreach master [[ord::get_db] getLibs] {
   foreach cell [$master getMasters] {
@@ -51,10 +55,28 @@ foreach master [[ord::get_db] getLibs] {
   }
 }
 
-proc replacement_of {cell} {
-  global banned library_cells
+set plain_family [dict create sky130_fd_sc_hd__clkbuf sky130_fd_sc_hd__buf sky130_fd_sc_hd__clkinv sky130_fd_sc_hd__inv]
+
+proc on_clock_net {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 1 }
+  }
+  return 0
+}
+
+proc replacement_of {cell {inst ""}} {
+  global banned library_cells plain_family
   if {![regexp {^(.*)_([0-9]+)$} $cell -> family drive]} {
     return ""
+  }
+  if {$inst ne "" && [dict exists $plain_family $family] && ![on_clock_net $inst]} {
+    set plain [dict get $plain_family $family]_$drive
+    set own [[ord::get_db] findMaster $cell]
+    set other [[ord::get_db] findMaster $plain]
+    if {$other ne "NULL" && [lsearch -exact $banned $plain] < 0 && [$other getWidth] == [$own getWidth]} {
+      return $plain
+    }
   }
   set best ""
   set best_drive 0
@@ -86,7 +108,7 @@ set missing {}
 foreach inst [$block getInsts] {
   set cell [[$inst getMaster] getName]
   if {[lsearch -exact $banned $cell] < 0} { continue }
-  set target [replacement_of $cell]
+  set target [replacement_of $cell $inst]
   if {$target eq ""} {
     lappend missing "[$inst getName] ($cell)"
     continue
@@ -274,11 +296,57 @@ foreach inst [$block getInsts] {
   lappend resized_leaves $inst
   puts "ECO: [$inst getName] sized up from [string map {sky130_fd_sc_hd__ {}} $own] for its clock pin slew"
 }
+
+# SLEW MARGIN ON THE SAME EXTRACTION
+# The repair on routed wires keeps 10% under the 1.5 ns slew limit on its
+# own extraction, but a round that it takes back leaves its slew repairs
+# out, and sign-off's extraction read some nets up to 10% slower than this
+# session's (xt_split_net13020 at 1.533 ns against 1.395 ns, trial F15 in
+# runs/reset-1.rst). Each other driver whose loads read over 1.35 ns at the
+# slow corner here takes the next allowed size of its kind until they read
+# under it, placed and routed again with the leaves.
+proc load_slew_of {inst} {
+  set worst 0.0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} { continue }
+      set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+  }
+  return $worst
+}
+set slew_bound 1.35
+set slew_sized 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE" || [string match clock_* [$inst getName]]} { continue }
+  if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> kind size]} { continue }
+  if {[load_slew_of $inst] <= $slew_bound} { continue }
+  set own [$master getName]
+  foreach larger {2 4 6 8 12 16} {
+    if {$larger <= $size} { continue }
+    set next [[ord::get_db] findMaster ${kind}_$larger]
+    if {$next eq "NULL" || [lsearch -exact $banned [$next getName]] >= 0} { continue }
+    $inst swapMaster $next
+    if {[load_slew_of $inst] <= $slew_bound} { break }
+  }
+  if {[[$inst getMaster] getName] ne $own} {
+    lappend resized_leaves $inst
+    incr slew_sized
+    puts "ECO: [$inst getName] sized up from [string map {sky130_fd_sc_hd__ {}} $own] to [string map {sky130_fd_sc_hd__ {}} [[$inst getMaster] getName]] for the slew at its loads, [format %.3f [load_slew_of $inst]] ns"
+  }
+}
+puts "ECO: $slew_sized drivers sized up for the slew at their loads"
+
+array set resized {}
+foreach inst $resized_leaves { set resized([$inst getName]) 1 }
 if {[llength $resized_leaves] > 0} {
   global_route -start_incremental
   set held {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $resized_leaves $inst] < 0} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![info exists resized([$inst getName])]} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
