@@ -9,6 +9,47 @@
 # and the reroutes of the ECO are repaired with crosstalk counted. The
 # database is written for plain timing, as sign-off reads it.
 source [file join [file dirname [info script]] crosstalk_aim.tcl]
+
+# POWER RECOVERY WITH CROSSTALK COUNTED
+# Ahead of the repair, each logic cell or register whose output keeps over
+# 1.0 ns of setup slack at the slow corner under laypnr's crosstalk aim
+# takes the smallest allowed size of its kind that keeps that slack
+# (flow/power_recovery.tcl, with the cells that it leaves alone), on an
+# exact extraction with couplings by pairs read back with them. The slack
+# that switching neighbours take is counted, so the recovery gives none of
+# it away: after the repair and on plain timing (trial F14,
+# runs/reset-1.rst) a recovery took the ECO level's setup slack with
+# crosstalk from -0.981 ns (run signoff-7) to -3.949 ns at 469 ends; here,
+# with the aim, it resized 1,714 cells and the analysis read -1.011 ns at
+# 213 ends (trial F16). The slew at the loads may rise to 1.05 ns, the 1.5
+# ns limit less the 30% margin of the repair on the global routes; the
+# frozen flow keeps 0.4 ns, which on this level left all but about 20 cells
+# as they were (a timing session on the ECO database of run signoff-7).
+# Banned cells are never chosen, and cells whose output is not timed (a
+# constant net, whose slew the timer does not read) are left alone. The nets
+# of the resized cells are routed again, and the repair that follows mends
+# slew, capacitance, setup and hold on the new routes.
+extract_parasitics -exact -pairs -ext_model_file $::env(ECO_RC_RULES)
+write_spef $::env(ECO_RESULTS)/eco_recovery.spef
+read_spef -keep_capacitive_coupling $::env(ECO_RESULTS)/eco_recovery.spef
+source [file join [file dirname [info script]] .. flow power_recovery.tcl]
+set recovery_dont_use $banned
+set recovery_skip_untimed 1
+set recovery_slew 1.05
+set recovered [recover_power "ECO's extracted routes with crosstalk counted"]
+if {[llength $recovered] > 0} {
+  global_route -start_incremental
+  foreach inst $recovered {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(ECO_REPORTS)/eco_recovery_drc.rpt {*}$::env(ECO_ROUTE_ARGS)
+}
+
+# REPAIR
 # The hold margin stays 0.05 ns under the crosstalk aim, although the aim's
 # hold slack already holds what switching neighbours take (laypnr's
 # RSZ-9967): at 0.01 ns the frozen level's hold with crosstalk at ff read
