@@ -312,12 +312,167 @@ with crosstalk +0.043 and +0.036 ns, victims through the repeaters 5 and 5.
 The ECO level missed the power goal by 0.27 mW: trial F9 had read 269.71
 mW with the view's flops where the placer put them, and placing them by
 u_register_reset (F10) moved the clock tree and the leaves that the ECO
-sizes up. The miss is listed in signoff/pending, and no further layout was
-run to recover it.
+sizes up. Trials F11 to F16 below took it under the goal with the frozen
+level left as it was.
 
-Not run or left open: the ECO level's power goal; the release runs (``signoff run --release``) of
+Not run or left open in run signoff-7: the ECO level's power goal (run
+signoff-8 below); the release runs (``signoff run --release``) of
 either level; setup with crosstalk and the counts through the repeaters,
 listed in signoff/pending; the clock budgets of the plan, listed there too.
 The hang of case 1 and the overwritten coefficient of case 2 in the register
+reset's fault need a metastable edge, which no simulation here makes; the
+register listing and the bound test stand for them.
+
+The ECO level's power
+---------------------
+
+Sign-off's per-instance power table of run signoff-7 put the ECO level
+7.41 mW over the frozen level: 2.22 mW in the registers, of which 2.00 mW
+is the internal power of the 17,126 sdfxtp_1 that the update bans and that
+became sdfxtp_2; 2.09 mW in the clock tree (the raised wire capacitance; the
+two flops' clock pins differ by 0.5%); 0.92 mW in logic, 1.29 mW in the
+timing repair's buffers and 0.63 mW in the limit repair's buffers, nearly
+all switching on the raised capacitance; and 0.16 mW in 213 more hold cells.
+The cells that the ECO's repair resized cost 0.21 mW of it (59 leaves
+clkbuf_4 to clkbuf_8 0.13 mW, 998 clkbuf_1 to clkbuf_2 0.09 mW).
+
+A timing session on the ECO database of signoff-7 (the extracted routes
+written and read back as SPEF, the timer's default activity, not the
+workload) ran the frozen flow's recovery (flow/power_recovery.tcl) with the
+banned cells left out: at 1.0 ns of setup slack it resized 20 cells, and at
+0.6 and 0.3 ns 22, so the slack does not bind. The slew bound does: with
+loads allowed to 0.8, 1.05 and 1.5 ns it resized 1,059, 2,653 and 5,182
+cells, for 0.54, 1.21 and 2.19 mW less by that estimate, with the worst
+setup slack unchanged. Under the layout tool's crosstalk aim, on an exact
+extraction with couplings by pairs, the same recovery at 1.05 ns resized
+1,716 cells in 44 s and left the worst slack with crosstalk as it was.
+
+Each trial ran at 8 threads from a copy of the tree. F12 to F16 redid only
+the ECO on the frozen database of run signoff-7; where a change to the
+recovery script made the frozen stages run again (F14 to F16), they
+reproduced its DEF to the bit. Figures are sign-off runs of the power, clocks,
+slack and electrical groups alone, and the project's crosstalk analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - ECO level: power (mW), setup / hold at ss / ff (ns)
+     - Decision
+   * - F11
+     - twice the spacing on every clock net, met2 to met4, from global
+       routing on in the frozen flow
+     - 270.14 (frozen 262.88); +0.803 / +0.067
+     - rejected: the clock tree 0.50 mW less frozen and 0.60 mW less on the
+       ECO level, the limit repair's buffers 0.41 and 0.39 mW more (33 more
+       of them); 2 pins over the slew limit on the ECO level
+       (rebuffer11846/A 1.596 ns)
+   * - F12
+     - a banned clkbuf_1 or clkinv_1 that drives no clock net takes buf_1
+       or inv_1, the same function and footprint, in place of clkbuf_2 or
+       clkinv_2
+     - 270.22; +0.492 / +0.077
+     - kept (commit 7c985f3): 1,031 cells so replaced, 6,398 cells moved
+       against 6,734
+   * - F13
+     - F12 with every clock net routed again in the ECO with twice the
+       spacing on met2 to met4 (3,544 nets)
+     - 270.20; +0.394 / +0.084
+     - rejected: the clock tree 0.35 mW less, but the moved arrivals took
+       619 more hold cells (0.24 mW)
+   * - F14
+     - F12 with the recovery after the ECO's repair, on plain timing, 1.0 ns
+       of slack, loads to 1.05 ns
+     - 269.59; +0.543 / +0.081
+     - rejected: 2,667 cells resized; setup with crosstalk -3.949 ns on 469
+       ends (-0.981 on 204 in signoff-7); 9 pins over the slew limit at ss,
+       the worst u_register_reset.first_stage D at 7.338 ns behind a
+       repair buffer on a constant net, whose slew the session does not
+       read
+   * - F15
+     - F12 with the recovery ahead of the ECO's repair, under the crosstalk
+       aim, untimed outputs left alone (tools/eco_repair.tcl)
+     - 269.68; +0.775 / +0.078
+     - 1,714 cells resized; setup with crosstalk -1.008 ns on 201 ends;
+       3 pins over the slew limit at ss, up to 1.533 ns on
+       xt_split_net13020, which this session read at 1.395 ns: the repair
+       took back its rounds 1 and 2 for the antenna violations they brought,
+       and with them their slew repairs
+   * - F16
+     - F15 with a step after the repair: a driver whose loads read over
+       1.35 ns at ss on the leaf step's extraction takes the next allowed
+       size (flow/eco.tcl)
+     - 269.68; +0.774 / +0.077
+     - kept (commits 7ebce8b, 7c985f3, 0474b7b): 7 drivers sized up;
+       sign-off's power, clocks, slack and electrical checks pass; setup
+       with crosstalk -1.011 ns on 213 ends, hold with crosstalk +0.036 ns,
+       0 victims into the SRAM pins
+
+F16 meets the power goal by 0.32 mW. The recovery gives the ECO level
+slower edges on non-critical nets, up to 1.05 ns at ss, where the frozen
+level keeps 0.4 ns; its cost in crosstalk is bounded by the aim's slack,
+not removed. One driver, rebuffer12854, read 1.497 ns at its loads even as
+buf_16 and is left at that size. The frozen flow's own recovery keeps its
+0.4 ns bound and does not skip untimed outputs, so that the frozen layout
+stays the one of run signoff-7; whether it has resized a driver of a
+constant net was not checked.
+
+
+Run signoff-8
+-------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a clean checkout of
+commit 43b19b5, the flow of F16, in 95 minutes. The frozen level's DEF and
+every sign-off figure of the frozen level but the simulator's run time
+equal those of run signoff-7; the ECO level reproduced trial F16.
+
+::
+
+   SIGNOFF PASS impatiens_pfb: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS impatiens_pfb_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   Power recovery on the ECO's extracted routes with crosstalk counted: 1714 cells resized
+   ECO: 7 drivers sized up for the slew at their loads
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen
+     - ECO (signoff-7)
+   * - setup slack in func at ss / tt / ff (sign-off)
+     - +0.924 / +2.519 / +3.046 ns
+     - +0.774 / +2.420 / +2.960 ns (+0.538 / +2.436 / +2.970)
+   * - hold slack in func at ss / tt / ff (sign-off)
+     - +0.428 / +0.187 / +0.093 ns
+     - +0.329 / +0.137 / +0.077 ns (+0.323 / +0.132 / +0.075)
+   * - power on the workload at tt (goal at most 270 mW)
+     - 262.86 mW
+     - 269.68 mW, 43.48 mW of clock (270.27, 43.42)
+   * - clock pin slew at tt (at most 150 ps)
+     - 136.9 ps
+     - 146.9 ps (148.1)
+   * - clk_core insertion delay and skew at ss (project's check); clk_reg
+       insertion delay
+     - 4.129 and 0.773 ns; 1.554 ns
+     - 4.274 and 0.788 ns; 1.600 ns (4.339 and 0.856; 1.601)
+   * - worst clock net slew at ss (project's check)
+     - 0.662 ns
+     - 0.602 ns (0.723)
+   * - setup / hold with crosstalk (layout tool's model, ss / ff)
+     - -0.512 ns on 57 ends / +0.043 ns
+     - -1.011 ns on 213 ends / +0.036 ns (-0.981 on 204 / +0.036)
+   * - victims into SRAM pins; the same with the repeaters taken out
+     - 0; 5
+     - 0; 4 (0; 5)
+   * - utilization of the L-shaped core (project's check), cell area
+     - 53.4%, 1,018,522 um2
+     - 53.7%, 1,039,013 um2 (53.7%, 1,044,205)
+   * - worst SRAM address pin slew at ss (at most 0.04 ns)
+     - 0.0379 ns
+     - 0.0382 ns (0.0382)
+
+Not run: the release runs (``signoff run --release``) of either level. The
+hang of case 1 and the overwritten coefficient of case 2 in the register
 reset's fault need a metastable edge, which no simulation here makes; the
 register listing and the bound test stand for them.

@@ -307,6 +307,28 @@ macros over the L-shaped core.
      - 0 / 0
      - 1,018,522 / 1,044,205
      - 53.4% / 53.7%
+   * - F11 to F16
+     - 8c055a0 (flows of 8af8a3b to 0474b7b)
+     - layout trials of the ECO level's power (F11 also frozen)
+       (runs/reset-1.rst)
+     - see the record
+     -
+     -
+     - not recorded
+     -
+     -
+     -
+   * - signoff-8
+     - 8c055a0 (flow of 43b19b5)
+     - clean-checkout ``make signoff``, both levels (runs/reset-1.rst)
+     - +0.924 / +0.774; -0.512 / -1.011 with crosstalk (the layout
+       tool's reading at ss)
+     - 0
+     - +0.093 / +0.077; +0.043 / +0.036 with crosstalk (ff, layout tool)
+     - not recorded
+     - 0 / 0
+     - 1,018,522 / 1,039,013
+     - 53.4% / 53.7%
 
 Records:
 
@@ -354,8 +376,9 @@ Records:
   not released, signoff-5 and signoff-6) and its release runs
 - reset-1.rst, the two reset faults and their mends, the register listing by
   reset before and after (reset-1-before.txt and reset-1-after.txt, written
-  by scripts/reset_domains.py), the bench runs, the layout trials F1 to F10
-  and the clean-checkout sign-off of release 1.3 (signoff-7)
+  by scripts/reset_domains.py), the bench runs, the layout trials F1 to F16
+  and the clean-checkout sign-offs of the reset change (signoff-7, whose
+  ECO level failed the power goal, and signoff-8, release 1.3)
 
-The pictures of release 1.3's two levels (signoff-7), drawn
+The pictures of release 1.3's two levels (signoff-8), drawn
 from their GDS, are in images/. Short report excerpts stand in the records themselves.
