@@ -303,7 +303,11 @@ The Status column says whether each covering test or run has been run.
        repair padding only the ends that miss its margin, in the routed and
        ECO repairs, 0.34 mW of hold cells; recovery of 462 cells with over
        1 ns of setup slack, 0.16 mW. ECO clock pin slew 142.41 ps of 150.
-       The tool's own area recovery did nothing (X7 to X9)
+       The tool's own area recovery did nothing (X7 to X9). After the
+       reset change the ECO level read 270.27 mW (run signoff-7) and was
+       met at 269.68 mW in run signoff-8 by the ECO's own recovery, under
+       the crosstalk aim, with load slews to 1.05 ns (runs/reset-1.rst,
+       trials F11 to F16)
    * - R19
      - A repeater at the SRAM pin leaves the coupled run and its driver as
        they were.

@@ -155,9 +155,11 @@ that corner's Liberty loaded, so the fast view keeps the fast corner's
 delays: chn_valid's clock-to-output arc starts at 1.582 ns in the fast view
 of the frozen level, against 4.458 ns in the slow one.
 
-Release 1.3's views, built by run signoff-7 from a clean checkout, give
+Release 1.3's views, built by run signoff-8 from a clean checkout, give
 these insertion delays, read in the same way (the first entry of each
-table, at input transition 0), with release 1.2's (signoff-6) beside them:
+table, at input transition 0), with release 1.2's (signoff-6) beside them.
+The frozen level's views equal those of run signoff-7; the ECO level's
+changed with the ECO's power recovery:
 
 .. list-table::
    :header-rows: 1
@@ -179,24 +181,24 @@ table, at input transition 0), with release 1.2's (signoff-6) beside them:
      - 0.491 to 0.519
      - 1.120 to 1.353, 0.492 to 0.527
    * - ECO, ss_100C_1v60
-     - 3.243 to 4.058
-     - 1.300 to 1.377
+     - 3.246 to 3.996
+     - 1.301 to 1.376
      - 3.194 to 3.964, 1.308 to 1.398
    * - ECO, tt_025C_1v80
-     - 1.780 to 2.239
-     - 0.736 to 0.782
+     - 1.783 to 2.203
+     - 0.737 to 0.781
      - 1.771 to 2.197, 0.739 to 0.796
    * - ECO, ff_n40C_1v95
-     - 1.164 to 1.448
-     - 0.502 to 0.533
+     - 1.165 to 1.428
+     - 0.502 to 0.532
      - 1.159 to 1.428, 0.502 to 0.540
 
 Against release 1.2 the latest clk_core arrival in the ECO level's slow view
-moved from 3.964 to 4.058 ns and the earliest from 3.194 to 3.243 ns: the
+moved from 3.964 to 3.996 ns and the earliest from 3.194 to 3.246 ns: the
 clock leaves are sized to 0.21 ns at ss in place of 0.20 ns, for the ECO
 level's power goal. A top balanced to release 1.2's views must check its
 balance again. On the same layout the project's clock check gives the latest
-clk_core arrival at ss as 4.129 ns frozen and 4.339 ns after the ECO.
+clk_core arrival at ss as 4.129 ns frozen and 4.274 ns after the ECO.
 
 A top balanced to release 1.0 must be balanced again for release 1.1. Its
 clk_core arrives about 2.1 ns earlier at ss in the views, and the swing of
@@ -383,34 +385,34 @@ From release 1.2 on, crosstalk is analysed on the block's routed wires with
 the layout tool's model (``make crosstalk``, ``make crosstalk_eco``, ``make
 crosstalk_through``, ``make crosstalk_through_eco``; the README says what it
 covers). It is not a sign-off check. Figures of release 1.3's layout (run
-signoff-7, runs/reset-1.rst), against release 1.2 (signoff-6):
+signoff-8, runs/reset-1.rst), against release 1.2 (signoff-6):
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Frozen, signoff-7 (signoff-6)
-     - ECO, signoff-7 (signoff-6)
+     - Frozen, signoff-8 (signoff-6)
+     - ECO, signoff-8 (signoff-6)
    * - nets into SRAM pins that neighbours could flip
      - 0 (0)
      - 0 (0)
    * - the same with the 467 repeaters at the SRAM pins taken out (442 in
        release 1.2)
      - 5 (0)
-     - 5 (0)
+     - 4 (0)
    * - setup at ss, func, with crosstalk
      - -0.512 ns on 57 ends (+0.114 ns)
-     - -0.981 ns on 204 ends (+0.088 ns)
+     - -1.011 ns on 213 ends (+0.088 ns)
    * - hold with crosstalk, worst corner (ff)
      - +0.043 ns (+0.064 ns)
      - +0.036 ns (+0.078 ns)
    * - clk_core insertion delay / skew at ss, with and without crosstalk
      - 4.129 / 0.773 ns
-     - 4.339 / 0.855 ns
+     - 4.274 / 0.788 ns
 
 Setup with crosstalk at ss is missed at both levels of release 1.3 and
-listed in signoff/pending: crosstalk takes 1.576 ns frozen and 1.731 ns on
-the ECO level from the worst path's quiet slack (+1.064 and +0.750 ns). The
+listed in signoff/pending: crosstalk takes 1.576 ns frozen and 1.734 ns on
+the ECO level from the worst path's quiet slack (+1.064 and +0.723 ns). The
 frozen level's worst end is the scan output scan_out[7], from a coefficient
 bank's access word, and the next are the coefficient write data into bank
 3. A top that reads these paths with its own crosstalk analysis will see
