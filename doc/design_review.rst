@@ -287,27 +287,25 @@ The Status column says whether each covering test or run has been run.
      - high
      - Cost measured by class of pin from instance power on the ECO level;
        recovery at the leaves' sizes and the routed repair's area recovery
-       above 1 ns of slack; the ECO may change its repair settings for it.
+       above 1 ns of slack; the ECO may change its repair settings for it
+       and recover power itself.
      - sign-off's power check on the ECO level; runs/crosstalk-1.rst,
-       runs/crosstalk-2.rst and runs/crosstalk-3.rst, cost by class
-     - met on the trial build and in runs signoff-5 and signoff-6
-       (runs/release-1.2.rst): 269.90 mW on the ECO level and 262.51 mW
-       frozen (269.89 mW in trial X24 of runs/crosstalk-3.rst; 271.05 and
-       263.34 mW in X17). The ECO's repair settings of trial X27
-       (runs/crosstalk-4.rst) left the power at 269.90 mW. Against release 1.1 rebuilt
-       beside it, X17's ECO level paid 0.57 mW in slew buffers, 0.50 mW in
-       the 2,733 repeaters (0.44 mW of it slot write data), 0.37 mW in hold
-       cells and 0.17 mW in timing buffers. Recovered: leaves sized to 0.20
-       ns at ss (0.175 ns where they clock registers fixed at SRAM pins or
-       ports) and free to go back up on the extracted routes, 0.64 mW; hold
-       repair padding only the ends that miss its margin, in the routed and
-       ECO repairs, 0.34 mW of hold cells; recovery of 462 cells with over
-       1 ns of setup slack, 0.16 mW. ECO clock pin slew 142.41 ps of 150.
-       The tool's own area recovery did nothing (X7 to X9). After the
-       reset change the ECO level read 270.27 mW (run signoff-7) and was
-       met at 269.68 mW in run signoff-8 by the ECO's own recovery, under
-       the crosstalk aim, with load slews to 1.05 ns (runs/reset-1.rst,
-       trials F11 to F16)
+       runs/crosstalk-2.rst and runs/crosstalk-3.rst, cost by class;
+       runs/reset-1.rst
+     - met in release 1.3 (commit 43b19b5, run signoff-8): 269.68 mW on the ECO
+       level and 262.86 mW frozen. The frozen flow sizes leaves to 0.21 ns at
+       ss on the global and extracted routes (0.175 ns where they clock
+       registers fixed at SRAM pins or ports), pads only the hold ends that
+       miss the repair's margin, and recovers cells with over 1.0 ns of setup
+       slack after detailed routing. The ECO gives a banned clkbuf_1 or
+       clkinv_1 that drives no clock net buf_1 or inv_1 (all 1,031 in this
+       release), recovers power ahead of its repair from cells with over 1.0 ns
+       of setup slack at ss with crosstalk counted, their loads' slew allowed
+       up to 1.05 ns (1,714 cells), and after the repair sizes up the drivers
+       whose loads read over 1.35 ns (7 drivers). The tool's own area recovery
+       did nothing (runs/crosstalk-1.rst, trials X7 to X9). Cost by class and
+       the trials: runs/crosstalk-1.rst to runs/crosstalk-4.rst and
+       runs/reset-1.rst
    * - R19
      - A repeater at the SRAM pin leaves the coupled run and its driver as
        they were.

@@ -31,10 +31,12 @@ equal to, and its views let the top start before the ECO lands. Both levels
 have the same pins, so a top floorplanned around one takes the other
 unchanged.
 
-In the ECO, 20,151 instances were replaced by the x2 cell of their family:
-every scan flop (18,205) and every clkbuf_1 (1,905) and clkinv_1 (41). No
-banned instance remains. The plan, section Kit update, lists them, and
-runs/eco-1.rst gives the timing and electrical figures of both levels.
+In the ECO of release 1.3 (run signoff-8), 19,241 banned instances are
+replaced: every scan flop (18,210) by the x2 cell of its family, and every
+clkbuf_1 (1,000) and clkinv_1 (31) by buf_1 and inv_1, since none of them
+drives a clock net. No banned instance remains. The plan, section Kit
+update, lists them and the ECO's steps, and the README, section Targets
+and results, gives both levels' figures of run signoff-8.
 
 The notch and the FFT engine
 ----------------------------

@@ -902,34 +902,37 @@ clkinv_1. That gives 33 cells in 27 families. buf_1, inv_1, the delay cells
 (dlygate, dlymetal, clkdlybuf), the latches and the clock-gate latches
 (dlclkp, sdlclkp) stay allowed.
 
-The frozen netlist uses six of the banned cells, 20,151 instances in all.
-Each takes the x2 cell of its family, which has the same pins and is one
-site wider.
+The frozen netlist of release 1.3 (the reset change, run signoff-8) uses
+six of the banned cells, 19,241 instances in all. clkbuf_1 and clkinv_1
+take buf_1 and inv_1 where they drive no clock net, which have the same
+function, pins and footprint, else clkbuf_2 and clkinv_2; in this netlist
+none of them drives a clock net. Every other banned cell takes the x2 cell
+of its family, which has the same pins and is one site wider.
 
 .. list-table::
    :header-rows: 1
 
    * - Banned cell
-     - Instances in the frozen design
+     - Instances in the frozen design (run signoff-8)
      - Replaced by
    * - sdfxtp_1
-     - 17,109
+     - 17,126
      - sdfxtp_2
    * - clkbuf_1
-     - 1,905
-     - clkbuf_2
+     - 1,000
+     - buf_1 where it drives no clock net (all 1,000), else clkbuf_2
    * - sedfxtp_1
-     - 599
+     - 614
      - sedfxtp_2
    * - sdfrtp_1
-     - 457
+     - 429
      - sdfrtp_2
-   * - clkinv_1
-     - 41
-     - clkinv_2
    * - sdfstp_1
-     - 40
+     - 41
      - sdfstp_2
+   * - clkinv_1
+     - 31
+     - inv_1 where it drives no clock net (all 31), else clkinv_2
 
 Synthesis used no mux4, xor3 or xnor3, and the design has none of the banned
 flops that lack an x2 twin (dfrtn_1, sdfrtn_1, dfbbp_1, sdfbbp_1, edfxtp_1
@@ -946,11 +949,26 @@ The ECO (``make eco``) runs on the frozen final database that make built.
   away.
 - Every net of a replaced or moved cell loses its wires and is routed again
   from an incremental global route.
+- Ahead of the repair, each logic cell or register whose output keeps over
+  1.0 ns of setup slack at ss, with crosstalk counted on an exact extraction
+  with couplings by pairs, takes the smallest allowed size of its kind that
+  keeps that slack and keeps the slew at its loads within 1.05 ns, or within
+  their present slew where that is higher. The clock tree and its gates,
+  cells that drive clock pins, ports or SRAM pins, the repeaters that cut
+  the long runs into the SRAM pins and those runs' drivers, hold cells and
+  cells whose output is not timed are left alone, no banned cell is
+  chosen, and the resized cells' nets are routed again (1,714 cells in run
+  signoff-8).
 - Slew, capacitance, setup and hold are repaired on wires extracted with the
-  raised slow-corner rules, with the repair margins of the frozen flow.
+  raised slow-corner rules, with crosstalk counted and the repair margins of
+  the frozen flow.
 - Each clk_core leaf buffer whose clock pins read over 0.235 ns at ss on
   the extracted routes (0.205 ns for a clkbuf_4) is sized one step up,
   placed with every other cell held, and its nets are routed again.
+- After the repair, on the same extraction, every other driver whose loads
+  read over 1.35 ns at ss takes the next allowed size of its kind until they
+  read under it, and is placed and routed again with the leaves (7 drivers
+  in run signoff-8).
 - Antennas are repaired with diodes, the fillers go back, and the flow's
   final report and GDS steps run on the updated kit's Liberty and layer RC.
 

@@ -106,6 +106,6 @@ Checks of the netlists
   equivalence_eco_frozen``), and ``make equivalence_eco_frozen_bad`` swaps
   one gate of the ECO netlist and passes only if that proof then fails.
   The scan shift simulation runs on the ECO's final netlist too, where every
-  flop is a replaced x2 cell. Sign-off's gate simulation runs the testbench
+  flop of drive 1 has been replaced by the x2 cell of its family. Sign-off's gate simulation runs the testbench
   on the ECO's final netlist. The bad chain of ``scan_shift_sim_bad`` is
   tried on the frozen level only, since the trace and the bench are the same.
